@@ -1,0 +1,16 @@
+module bpa_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // kit cell, so that simulation and layout share the latch timing
+  sg13g2_slgcp_1 u_gate (
+    .CLK (clk),
+    .GATE(enable),
+    .SCE (test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule
