@@ -1,0 +1,166 @@
+Implementation plan
+===================
+
+The block is hardened in two levels. ``bpa_partition`` is placed and routed
+once and placed four times in ``baeza_bpa``, whose own logic sits in a
+horizontal spine between the partitions.
+
+Partition floorplan
+-------------------
+
+The partition is a 2:1 rectangle. Its four bank macros
+(RM_IHPSG13_2P_512x32_c2_bm_bist, 685.5 by 219.8 um) sit in the four corners
+of the core, flush with its edges. The north pair is placed in R0 and the south
+pair in MX, so that the pin edge of every macro faces the centre. All
+partition pins lie on the south edge in the gap between the two south macros,
+with ``clk`` at the centre of that edge. The lanes sit behind the pins, the
+crossbar in the centre, and each bank accumulator along its macro's pin edge.
+
+The outline is sized from the area of the first scan netlist at a starting
+utilization of 52%, counting macros and standard cells over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - Four bank macros
+     - 602,600 um2
+   * - 5,000 scan flops at 64 um2
+     - 320,000 um2
+   * - 12,000 other cells at 12 um2
+     - 144,000 um2
+   * - Core at 52%
+     - 2,051,000 um2, 2,026 by 1,013 um
+
+The partition routes signals on Metal1 to Metal5. Its grid uses Metal5 straps,
+which also cross the macros' Metal4 supply pins, and TopMetal1 straps over the
+whole height, which are the partition's supply pins.
+
+Top floorplan
+-------------
+
+The top is a 3:2 rectangle. Two partitions sit north of the spine in R0 and two
+south of it in MX, so that all four face the spine with their pin edges. The
+channel between the two partitions of a row is at most 30 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Sum
+     - Size
+   * - Width
+     - 60 + 2,030 + 30 + 2,030 + 60
+     - about 4,210 um
+   * - Height
+     - 40 + 1,015 + 700 + 1,015 + 30
+     - about 2,800 um
+
+The spine holds the top's logic from west to east in data-flow order: chirp
+input and range-profile macros, rotator, broadcast and scroll control, then
+register file, retire collector, output buffer and magnitude output. The chirp
+input pins are on the west edge, the magnitude output on the east edge, and the
+register and test pins on the south edge. The 25 test nets reach the spine
+through the channel between the southern partitions. The 78 register nets run
+from the east half of the south edge along the south and east margins, because
+the channel has about 74 usable vertical tracks. The top routes signals up to
+TopMetal1, and TopMetal2 carries power.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``clk``
+     - 8.474 ns in ``func`` and ``mbist``, 50 ns in ``shift``
+     - every register and all 72 SRAM clock pins
+   * - ``reg_clk``
+     - 40 ns, asynchronous to ``clk``, 50 ns in ``shift``
+     - the register port's own registers
+
+Each two-port macro has four clock pins and each single-port macro two, so the
+16 two-port and 4 single-port macros give 72 SRAM clock pins. Each port's
+``BIST_CLK`` takes the gated clock of its ``CLK``. The pins are balanced with
+the flops and not taken early.
+
+The clock enters at the southwest corner. A trunk at twice the minimum width
+runs north in the west margin to the spine and east to the spine's centre, then
+splits as a balanced H to the four partition clock pins and to the top's own
+tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit
+     - Share
+   * - Insertion, derated
+     - 5.1 ns
+     - 2.4 ns in the top and 2.4 ns in a partition
+   * - Skew, derated
+     - 0.7 ns
+     - 0.1 ns between partition pins, 0.25 ns inside a partition, about
+       0.35 ns of derate on unshared paths
+
+The SRAM read path leaves about 0.8 ns at the slow corner (6.6 ns clock to
+output plus 5% derate) when the read data goes straight into a register. The
+macros' input hold (up to 1.07 ns on ``DIN`` at the slow corner and 0.46 ns at
+the fast one) is met with delay cells sized from their Liberty.
+
+Port budgets count from the mean clock arrival at the port registers, so a
+uniform insertion cancels and only the spread of the port registers counts.
+The neighbours' interface registers must be clocked at that mean arrival (see
+:doc:`integration`).
+
+Power
+-----
+
+The supply enters on TopMetal2 through five taps per rail: on the north edge
+at 1/6, 1/2 and 5/6 of the width and on the south edge at 1/3 and 2/3. Each
+tap is a 30 um square, and each VSS tap lies 100 um east of its VDD tap.
+TopMetal2 straps run east to west and drop onto the partitions' and the top's
+TopMetal1 straps.
+
+The static IR limit of 2% at 1.25 times the peak workload's power is 1.6% at
+the workload's own power, since the drop scales with current. It is shared as
+1.0% in the top and 0.6% in the partition. Current density on every strap and
+via must stay under 60% of the technology LEF's DC limit at 1.25 times the
+workload current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - DC limit
+     - 60%
+   * - TopMetal2
+     - 16.0 mA/um
+     - 9.6 mA/um
+   * - TopMetal1
+     - 15.0 mA/um
+     - 9.0 mA/um
+   * - Metal2 to Metal5
+     - 2.0 mA/um
+     - 1.2 mA/um
+   * - Metal1
+     - 1.0 mA/um
+     - 0.6 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.24 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.84 mA a cut
+   * - TopVia2
+     - 10.0 mA a cut
+     - 6.0 mA a cut
+
+Because the taps are on the north and south edges only, north-south current
+runs in the partitions' TopMetal1 straps, which neither level's own run sees in
+full. A flat static IR and current-density run on the merged grids, with every
+instance current and the supply only at the taps, is held to 1.6% and 60%.

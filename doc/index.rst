@@ -1,0 +1,11 @@
+Baeza-BPA
+=========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   implementation
+   integration
+   design_review
