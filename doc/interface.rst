@@ -233,8 +233,8 @@ The port uses a four-phase handshake on ``reg_clk``. The master raises
 ``reg_addr`` and ``reg_wdata`` in registers without reset on the ``reg_clk``
 edge at which it first sees ``reg_req`` high with ``reg_ack`` low, and holds
 them until the handshake has returned to idle. The access is carried out on
-``clk`` from those registers. An access takes about three ``reg_clk`` cycles
-and six ``clk`` cycles from request to acknowledge.
+``clk`` from those registers. An access takes about four ``reg_clk`` cycles
+from request to acknowledge.
 
 Registers
 ---------
@@ -405,9 +405,11 @@ synchronizers are bypassed.
      - every ``clk`` register, the register file, pending scrolls, the
        chirp and output buffers, then every bank (512 ``clk`` cycles after
        release)
-     - ``reg_ack`` does not rise while ``rst_n`` is asserted; a request that
-       is still high after the release is carried out then, against the reset
-       register values
+     - an access carried out before the reset can still raise ``reg_ack``
+       in the first two ``reg_clk`` cycles of the reset, because the
+       acknowledge is in its synchronizer; no other ``reg_ack`` rises while
+       ``rst_n`` is asserted; a request that is still high after the release
+       is carried out then, against the reset register values
    * - ``reg_rst_n``
      - 160 ns (4 ``reg_clk`` cycles)
      - the port's request, acknowledge and read data registers
@@ -423,7 +425,7 @@ request fall and drop its acknowledge before the port leaves reset.
 After ``rst_n`` is released the block clears every bank, which takes 512
 ``clk`` cycles. ``STATUS.READY`` then rises, and chirps and scrolls are taken
 from then on. No port accepts a transfer while the logic behind it is in reset:
-``s_axis_tready`` and ``m_axis_tvalid`` are low, and ``reg_ack`` stays low.
+``s_axis_tready`` and ``m_axis_tvalid`` are low, and ``reg_ack`` stays low except for the synchronizer window above.
 
 Partition ports
 ---------------
