@@ -405,11 +405,9 @@ synchronizers are bypassed.
      - every ``clk`` register, the register file, pending scrolls, the
        chirp and output buffers, then every bank (512 ``clk`` cycles after
        release)
-     - an access carried out before the reset can still raise ``reg_ack``
-       in the first two ``reg_clk`` cycles of the reset, because the
-       acknowledge is in its synchronizer; no other ``reg_ack`` rises while
-       ``rst_n`` is asserted; a request that is still high after the release
-       is carried out then, against the reset register values
+     - ``reg_ack`` does not rise while ``rst_n`` is asserted; a request that
+       is still high after the release is carried out then, against the reset
+       register values, even if it was carried out just before the reset
    * - ``reg_rst_n``
      - 160 ns (4 ``reg_clk`` cycles)
      - the port's request, acknowledge and read data registers
@@ -425,7 +423,8 @@ request fall and drop its acknowledge before the port leaves reset.
 After ``rst_n`` is released the block clears every bank, which takes 512
 ``clk`` cycles. ``STATUS.READY`` then rises, and chirps and scrolls are taken
 from then on. No port accepts a transfer while the logic behind it is in reset:
-``s_axis_tready`` and ``m_axis_tvalid`` are low, and ``reg_ack`` stays low except for the synchronizer window above.
+``s_axis_tready`` and ``m_axis_tvalid`` are low, and ``reg_ack`` does not rise. The register port takes ``rst_n`` through a
+synchronizer of its own on ``reg_clk`` for this.
 
 Partition ports
 ---------------

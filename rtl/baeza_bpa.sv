@@ -67,6 +67,8 @@ module baeza_bpa
   bpa_reg_port u_reg_port (
     .reg_clk     (reg_clk),
     .reg_rst_n   (port_rst_n),
+    .core_reset_n(rst_n),
+    .test_mode   (test_mode),
     .reg_req     (reg_req),
     .reg_we      (reg_we),
     .reg_addr    (reg_addr),

@@ -2,6 +2,8 @@ module bpa_reg_port (
   // register clock side
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        core_reset_n,
+  input  logic        test_mode,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -45,6 +47,17 @@ module bpa_reg_port (
 
   assign capture = reg_req && !reg_ack && !request && !ack_seen;
 
+  // no acknowledge while the core is in reset: an access that the core carried
+  // out just before its reset stays requested and is done again after it
+  logic core_ready;
+
+  bpa_reset_sync u_core_ready_sync (
+    .clk       (reg_clk),
+    .rst_n     (core_reset_n),
+    .test_mode (test_mode),
+    .rst_sync_n(core_ready)
+  );
+
   always_ff @(posedge reg_clk) begin
     if (capture) begin
       held_we <= reg_we;
@@ -61,11 +74,11 @@ module bpa_reg_port (
     end else begin
       if (capture) begin
         request <= 1'b1;
-      end else if (ack_seen) begin
+      end else if (ack_seen && core_ready) begin
         request <= 1'b0;
       end
 
-      if (request && ack_seen) begin
+      if (request && ack_seen && core_ready) begin
         reg_ack <= 1'b1;
         reg_rdata <= read_hold;
       end else if (!reg_req && !ack_seen) begin
