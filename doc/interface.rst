@@ -207,7 +207,7 @@ Other header bits are ignored. A packet is dropped, and ``DROPS`` counts it,
 when ``tlast`` comes before beat 257, when beat 257 has no ``tlast``, or when a
 sample beat has ``tuser`` high. After a drop, beats are discarded up to and
 including the next ``tlast``. A beat with ``tuser`` low where a header is
-expected starts such a discard. A dropped packet changes no pixel and takes no
+expected starts such a discard and counts as one drop. A dropped packet changes no pixel and takes no
 scroll, and its header does not count for automatic scrolling.
 
 ``s_axis_tready`` is low while ``rst_n`` is asserted, until the start-up clear

@@ -124,8 +124,8 @@ module bpa_scatter_front
   logic        issue_epoch;
   logic [1:0]  issue_set;
   logic        issue_fresh;
-  logic        issue_reach;
-  logic [29:0] issue_square;
+  logic        column_reach;
+  logic [29:0] column_square;
 
   bpa_slot_walker u_slot_walker (
     .clk            (clk),
@@ -151,8 +151,8 @@ module bpa_scatter_front
     .issue_epoch    (issue_epoch),
     .issue_set      (issue_set),
     .issue_fresh    (issue_fresh),
-    .issue_reach    (issue_reach),
-    .issue_square   (issue_square)
+    .column_reach   (column_reach),
+    .column_square  (column_square)
   );
 
   // step fields beside the lanes, one entry per lane stage
@@ -196,6 +196,17 @@ module bpa_scatter_front
   assign root_y0 = chirp_y0[side_set[DEPTH-2]];
   assign root_pitch = chirp_pitch[side_set[DEPTH-2]];
 
+  // squares shared by the lanes
+  logic [24:0] range_square;
+  logic [29:0] distance_square;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      range_square <= read_square;
+      distance_square <= column_square;
+    end
+  end
+
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     bpa_scatter_lane #(
       .LANE(k)
@@ -203,10 +214,10 @@ module bpa_scatter_front
       .clk            (clk),
       .rst_n          (rst_n),
       .advance        (advance),
-      .valid_in       (issue_step && issue_reach && read_mask[k]),
+      .valid_in       (issue_step && column_reach && read_mask[k]),
       .range          (read_range),
-      .range_square   (read_square),
-      .distance_square(issue_square),
+      .range_square   (range_square),
+      .distance_square(distance_square),
       .y0             (root_y0),
       .pitch          (root_pitch),
       .row_valid      (row_valid[k]),

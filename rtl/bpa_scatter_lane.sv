@@ -8,7 +8,7 @@ module bpa_scatter_lane
   input  logic         rst_n,
   input  logic         advance,
 
-  // group and column values at issue
+  // group values at issue, and the shared squares a stage later
   input  logic         valid_in,
   input  logic [12:0]  range,
   input  logic [24:0]  range_square,
@@ -24,38 +24,50 @@ module bpa_scatter_lane
 
   localparam int ROOT_LATENCY = isqrt_latency(33);
 
-  // own range squared, (n + k)^2 = n^2 + k * (2n + k)
-  logic        square_valid;
-  logic [24:0] square;
-  logic [29:0] square_distance;
+  // own range squared less lane 0's, (n + k)^2 - n^2 = k * (2n + k)
+  logic        offset_valid;
+  logic [14:0] offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_valid <= 1'b0;
+      offset_valid <= 1'b0;
     end else if (advance) begin
-      square_valid <= valid_in;
+      offset_valid <= valid_in;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      square <= range_square + 25'(LANE * 2) * 25'(range) + 25'(LANE * LANE);
-      square_distance <= distance_square;
+      offset <= 15'(LANE * 2) * 15'(range) + 15'(LANE * LANE);
     end
   end
 
   // radicand, negative when the column is out of range
+  // The three terms are reduced to two first, so that one carry chain
+  // remains. The subtrahend is inverted, and its +1 fills the free carry bit.
+  logic [33:0] term_range;
+  logic [33:0] term_offset;
+  logic [33:0] term_distance;
+  logic [33:0] partial_sum;
+  logic [33:0] partial_carry;
   logic [33:0] difference;
   logic        radicand_valid;
   logic [32:0] radicand;
 
-  assign difference = {1'b0, square, 8'd0} - 34'(square_distance);
+  assign term_range = {1'b0, range_square, 8'd0};
+  assign term_offset = {11'd0, offset, 8'd0};
+  assign term_distance = ~{4'd0, distance_square};
+  assign partial_sum = term_range ^ term_offset ^ term_distance;
+  assign partial_carry = {(term_range[32:0] & term_offset[32:0])
+                          | (term_range[32:0] & term_distance[32:0])
+                          | (term_offset[32:0] & term_distance[32:0]), 1'b1};
+  assign difference = partial_sum + partial_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       radicand_valid <= 1'b0;
     end else if (advance) begin
-      radicand_valid <= square_valid && !difference[33];
+      radicand_valid <= offset_valid && !difference[33];
     end
   end
 

@@ -30,8 +30,8 @@ module bpa_slot_walker
   output logic                         issue_epoch,
   output logic [1:0]                   issue_set,
   output logic                         issue_fresh,
-  output logic                         issue_reach,
-  output logic [29:0]                  issue_square
+  output logic                         column_reach,
+  output logic [29:0]                  column_square
 );
 
   // walker state
@@ -43,15 +43,18 @@ module bpa_slot_walker
   logic [SLOTS-1:0] remaining;
   logic [SLOTS-1:0] active;
   logic [SLOTS-1:0] previous_active;
+  logic [SLOTS-1:0] upcoming_active;
+  logic [1:0]       following_set;
 
   // column table state
   logic             prep_pending;
   logic [1:0]       prep_set;
   logic [4:0]       prep_slot;
-  logic [4:0]       written;
+  logic [SLOTS-1:0] written;
   logic [SLOTS-1:0]        table_reach;
   logic [SLOTS-1:0][29:0]  table_square;
   logic             square_valid;
+  logic [3:0]       square_slot;
 
   // slot choice
   logic             entering;
@@ -68,10 +71,21 @@ module bpa_slot_walker
   assign entering = !loaded && walk_first;
   assign next_set = (walk_set == 2'd2) ? 2'd0 : walk_set + 2'd1;
   assign in_first = loaded ? first_group : walk_first;
-  assign mask = loaded ? remaining : (walk_first ? chirp_active[next_set] : active);
-  assign lowest = mask & (~mask + SLOTS'(1));
+  assign following_set = (next_set == 2'd2) ? 2'd0 : next_set + 2'd1;
+  assign mask = loaded ? remaining : (walk_first ? upcoming_active : active);
+  // lowest remaining slot, from a prefix or of the lower slots
+  logic [SLOTS-1:0] below;
+
+  always_comb begin
+    below = {mask[SLOTS-2:0], 1'b0};
+    for (int shift = 1; shift < SLOTS; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+  end
+
+  assign lowest = mask & ~below;
   assign empty = (mask == '0);
-  assign last_slot = ((mask & (mask - SLOTS'(1))) == '0);
+  assign last_slot = ((mask & below) == '0);
 
   always_comb begin
     slot = 4'd0;
@@ -83,8 +97,9 @@ module bpa_slot_walker
   end
 
   // The first group of a chirp waits for its slot's table entry. Entries
-  // are written in slot order, so a count is enough.
-  assign table_ready = !in_first || ((prep_pending || loaded) && (5'(slot) < written));
+  // are written in slot order, so any written slot in the mask means the
+  // lowest one is written.
+  assign table_ready = !in_first || ((prep_pending || loaded) && ((mask & written) != '0));
   assign issue = advance && walk_available && !empty && table_ready;
   assign marker = advance && walk_available && empty;
   assign walk_done = (issue && last_slot) || marker;
@@ -106,11 +121,18 @@ module bpa_slot_walker
         if (entering) begin
           walk_epoch <= !walk_epoch;
           walk_set <= next_set;
-          active <= chirp_active[next_set];
+          active <= upcoming_active;
           previous_active <= active;
         end
       end
     end
+  end
+
+  // The next chirp's slot mask is taken from its configuration set one
+  // cycle ahead, to keep the set select out of the issue path. A set is
+  // written at least a cycle before its first group can be walked.
+  always_ff @(posedge clk) begin
+    upcoming_active <= chirp_active[((issue || marker) && entering) ? following_set : next_set];
   end
 
   // issue register
@@ -133,41 +155,45 @@ module bpa_slot_walker
       issue_epoch <= entering ? !walk_epoch : walk_epoch;
       issue_set <= entering ? next_set : walk_set;
       issue_fresh <= in_first && !(entering ? active[slot] : previous_active[slot]);
-      issue_reach <= table_reach[slot];
-      issue_square <= table_square[slot];
     end
   end
+
+  // table read for the step in the issue register
+  assign column_reach = table_reach[issue_slot];
+  assign column_square = table_square[issue_slot];
 
   // column table preparation
   // A chirp's table is prepared while the walker finishes the previous
   // chirp's last group. A slot enters the preparation only after that group
-  // has issued it, because the issue register reads the table. A group that
-  // is both first and last still counts on its own table, so it never starts
-  // the next one early.
+  // has issued it and the step has left the issue register, which reads the
+  // table. A group that is both first and last still counts on its own
+  // table, so it never starts the next one early.
   logic prep_idle;
   logic early_start;
   logic late_start;
   logic prep_start;
   logic prep_take;
 
-  assign prep_idle = written[4] && !prep_pending;
+  assign prep_idle = (&written) && !prep_pending;
   assign early_start = loaded && !first_group && walk_last && ahead_available && ahead_first;
   assign late_start = !loaded && walk_available && walk_first && !empty;
   assign prep_start = prep_idle && (early_start || late_start);
-  assign prep_take = !prep_slot[4] && !(prep_pending && loaded && remaining[prep_slot[3:0]]);
+  assign prep_take = !prep_slot[4]
+                     && !(prep_pending && loaded && remaining[prep_slot[3:0]])
+                     && !(issue_step && issue_slot == prep_slot[3:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prep_pending <= 1'b0;
       prep_set <= 2'd0;
       prep_slot <= 5'd16;
-      written <= 5'd16;
+      written <= '1;
     end else begin
       if (prep_start) begin
         prep_pending <= 1'b1;
         prep_set <= next_set;
         prep_slot <= 5'd0;
-        written <= 5'd0;
+        written <= '0;
       end else begin
         if ((issue || marker) && entering) begin
           prep_pending <= 1'b0;
@@ -176,7 +202,7 @@ module bpa_slot_walker
           prep_slot <= prep_slot + 5'd1;
         end
         if (square_valid) begin
-          written <= written + 5'd1;
+          written[square_slot] <= 1'b1;
         end
       end
     end
@@ -266,7 +292,6 @@ module bpa_slot_walker
   logic [14:0] high_low;
   logic [15:0] low_low;
   logic        square_reach;
-  logic [3:0]  square_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
