@@ -1,7 +1,7 @@
 package bpa_pkg;
 
   // scatter lanes per partition
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // window and ring
   localparam int COLUMNS = 64;

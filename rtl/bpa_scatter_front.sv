@@ -288,9 +288,18 @@ module bpa_scatter_front
   always_ff @(posedge clk) begin
     if (advance) begin
       req_epoch <= side_epoch[DEPTH-1];
-      for (int k = 0; k < LANES; k++) begin
-        req_bank[k] <= row[k][1:0];
-        req_addr[k] <= {row_slot, row[k][6:2]};
+    end
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_request
+    logic [6:0] lane_row;
+
+    assign lane_row = row[k];
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        req_bank[k] <= lane_row[1:0];
+        req_addr[k] <= {row_slot, lane_row[6:2]};
         req_step[k] <= exit_step;
         req_tagged[k] <= pixel_wait[k];
         req_wait_step[k] <= (k == 0) ? previous_step : exit_step;

@@ -78,9 +78,10 @@ module bpa_slot_walker
 
   always_comb begin
     below = {mask[SLOTS-2:0], 1'b0};
-    for (int shift = 1; shift < SLOTS; shift = shift * 2) begin
-      below = below | (below << shift);
-    end
+    below = below | (below << 1);
+    below = below | (below << 2);
+    below = below | (below << 4);
+    below = below | (below << 8);
   end
 
   assign lowest = mask & ~below;
@@ -217,7 +218,10 @@ module bpa_slot_walker
   logic                  column_valid;
   logic                  offset_valid;
 
-  assign ring_offset = {prep_slot[3:0], partition} - chirp_base[prep_set][5:0];
+  logic [COLUMN_W-1:0] prep_base;
+
+  assign prep_base = chirp_base[prep_set];
+  assign ring_offset = {prep_slot[3:0], partition} - prep_base[5:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,7 +234,7 @@ module bpa_slot_walker
   end
 
   always_ff @(posedge clk) begin
-    column <= chirp_base[prep_set] + COLUMN_W'(ring_offset);
+    column <= prep_base + COLUMN_W'(ring_offset);
     column_slot <= prep_slot[3:0];
     offset <= {column, 8'd0} - chirp_position[prep_set];
     offset_slot <= column_slot;
