@@ -1,0 +1,81 @@
+export DESIGN_NAME = baeza_bpa
+export DESIGN_NICKNAME = baeza_bpa
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PROJECT_ROOT
+export FLOW_DIR := $(PROJECT_ROOT)/flow/baeza_bpa
+
+# sources: the RTL list of the design description, partition as a black box by its Liberty
+TOP_DESIGN_JSON ?= $(PROJECT_ROOT)/designs/baeza_bpa.json
+TOP_RTL ?= $(shell python3 -c "import json,sys; print(' '.join('$(PROJECT_ROOT)/' + f for f in json.load(open(sys.argv[1]))['files']))" $(TOP_DESIGN_JSON))
+# the partition's own RTL is left out, since slang gives a black box with its RTL
+# beside it parameters that the Liberty cell lacks
+export VERILOG_FILES := $(filter-out %/bpa_partition.sv,$(TOP_RTL))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/baeza_bpa_func.sdc
+export ABC_AREA = 1
+
+# the sine table and small register arrays stay flops
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# partition abstract: LEF and one Liberty per corner, each written in its own session
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/bpa_partition/results/ihp-sg13g2/bpa_partition/base
+PARTITION_LEF := $(PARTITION_VIEWS)/bpa_partition.lef
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_LEF)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/bpa_partition_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/bpa_partition_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/bpa_partition_typ.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+# synthesis also reads the partition's bank macro, which the partition's RTL names
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS) \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export CORNERS = slow fast
+
+# floorplan: margins, channel and spine around the partition's outline
+export TOP_MARGIN_WEST = 60.0
+export TOP_MARGIN_SOUTH = 41.58
+export TOP_MARGIN_NORTH = 30.24
+export TOP_CHANNEL = 29.5
+export TOP_SPINE = 699.3
+export TOP_SRAM_GAP = 10.0
+PARTITION_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PARTITION_LEF))
+TOP_WIDTH := $(shell echo $(PARTITION_SIZE) | awk '{printf "%.2f", 0.48 * int((2 * $(TOP_MARGIN_WEST) + 2 * $$1 + $(TOP_CHANNEL)) / 0.48 + 0.999)}')
+TOP_HEIGHT := $(shell echo $(PARTITION_SIZE) | awk '{printf "%.2f", 3.78 * int(($(TOP_MARGIN_SOUTH) + 2 * $$2 + $(TOP_SPINE) + $(TOP_MARGIN_NORTH)) / 3.78 + 0.999)}')
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/test_free.tcl
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+
+# power grid and supply taps
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/taps.tcl
+export TOP_TM1_WIDTH = 4.0
+export TOP_TM1_PITCH = 75.6
+export TOP_TM1_OFFSET = 20.0
+export TOP_TM2_WIDTH = 10.0
+export TOP_TM2_PITCH = 80.0
+export TOP_TM2_OFFSET = 60.0
+export TOP_TAP_SIZE = 30.0
+export TOP_TAP_STEP = 100.0
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export HOLD_SLACK_MARGIN = 0.03
+export TNS_END_PERCENT = 100
+
+# clock tree: the trunk and the H are built by script, and the tree builder
+# serves only the spine's own sinks behind their tap
+export TOP_TRUNK_BUFFER = sg13g2_buf_16
+export TOP_TRUNK_STEP = 400
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CTS_ARGS = -clk_nets clk_own_0 -sink_clustering_enable -sink_clustering_size 8 \
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets

@@ -1,0 +1,30 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+TOP_WORK = $(TOP_ROOT)/build/flowtop
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/baeza_bpa/base
+TOP_THREADS ?= 4
+TOP_PARTITION_VIEWS ?= $(TOP_ROOT)/build/flow/bpa_partition/results/ihp-sg13g2/bpa_partition/base
+
+# the platform appends to DONT_USE_CELLS, so the list without the RTL's clock gate goes on the command line
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_WORK) \
+  NUM_CORES=$(TOP_THREADS) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) \
+  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2"
+
+TOP_INPUTS = $(TOP_FLOW_DIR)/*.mk $(TOP_FLOW_DIR)/*.tcl $(TOP_ROOT)/constraints/baeza_bpa_*.sdc \
+  $(TOP_ROOT)/designs/baeza_bpa.json $(TOP_ROOT)/rtl/*.sv \
+  $(TOP_PARTITION_VIEWS)/bpa_partition.lef $(TOP_PARTITION_VIEWS)/bpa_partition_*.lib
+
+.PHONY: place-top clean-top
+
+# the stages rerun when the content of an input changes, not its date
+place-top:
+	@mkdir -p $(TOP_WORK)
+	@test -f $(TOP_PARTITION_VIEWS)/bpa_partition.lef || { echo "no partition abstract in $(TOP_PARTITION_VIEWS)"; exit 1; }
+	@cat $(sort $(wildcard $(TOP_INPUTS))) | sha256sum | cut -d' ' -f1 > $(TOP_WORK)/inputs.new
+	@cmp -s $(TOP_WORK)/inputs.new $(TOP_WORK)/inputs.sha || rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
+	$(TOP_ORFS) place
+	mv $(TOP_WORK)/inputs.new $(TOP_WORK)/inputs.sha
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
+
+clean-top:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/inputs.sha

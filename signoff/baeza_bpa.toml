@@ -1,0 +1,42 @@
+include = "signoff/baeza_bpa.limits.toml"
+design = "designs/baeza_bpa.json"
+patience = 3
+
+[vars]
+top = "build/flowtop/results/ihp-sg13g2/baeza_bpa/base"
+partition = "build/flow/bpa_partition/results/ihp-sg13g2/bpa_partition/base"
+
+[files]
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/baeza_bpa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/baeza_bpa_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/baeza_bpa_mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "bpa_partition"
+lef = "$partition/bpa_partition.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/bpa_partition_slow.lib", typical = "$partition/bpa_partition_typ.lib", fast = "$partition/bpa_partition_fast.lib" }
+
+# the supply enters only at the five taps of each rail on TopMetal2
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 761.76, 2974.98], ["TopMetal2", 2285.28, 2974.98], ["TopMetal2", 3808.80, 2974.98], ["TopMetal2", 1523.52, 15.00], ["TopMetal2", 3047.04, 15.00]]
+sources.VSS = [["TopMetal2", 861.76, 2974.98], ["TopMetal2", 2385.28, 2974.98], ["TopMetal2", 3908.80, 2974.98], ["TopMetal2", 1623.52, 15.00], ["TopMetal2", 3147.04, 15.00]]

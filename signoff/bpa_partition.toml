@@ -1,0 +1,42 @@
+include = "signoff/bpa_partition.limits.toml"
+design = "designs/bpa_partition.json"
+
+[vars]
+partition = "build/flow/bpa_partition/results/ihp-sg13g2/bpa_partition/base"
+
+[files]
+synth = "$partition/1_2_yosys.v"
+odb = "$partition/6_final.odb"
+gds = "$partition/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpa_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpa_partition_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/bpa_partition_mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Every data port is registered on both sides of the boundary, so the top
+# and the partition split the period, 40% outside and 60% inside each way.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist", "shift"]
+input_pct = [1.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# the chains are stitched on the placed database, from the RTL's scan ports
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and stitching run in the flow, after synthesis"
