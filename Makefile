@@ -68,11 +68,13 @@ early-partition: $(STAMPS)/partition-place.done
 
 # Abstract of the placed partition, so that the top can be placed before the
 # partition is routed. Its delays rest on placement parasitics.
-$(STAMPS)/partition-abstract.done: $(STAMPS)/partition-place.done flow/bpa_partition/abstract.tcl
+$(STAMPS)/partition-abstract.done: $(STAMPS)/partition-place.done flow/bpa_partition/abstract.tcl flow/bpa_partition/ideal_clock_view.py
 	for corner in slow typ fast; do \
 	  RESULTS=$(PARTITION_RESULTS) CORNER=$$corner PROJECT_ROOT=$(CURDIR) \
 	    openroad -no_init -exit -threads $(PARTITION_THREADS) flow/bpa_partition/abstract.tcl \
 	    > $(PARTITION_WORK)/abstract_$$corner.log 2>&1 || exit 1; \
+	  $(PYTHON_EXE) flow/bpa_partition/ideal_clock_view.py $(PARTITION_RESULTS)/bpa_partition_$${corner}_placed.lib \
+	    $(PARTITION_RESULTS)/bpa_partition_$$corner.lib || exit 1; \
 	done
 	touch $@
 
@@ -97,3 +99,21 @@ endif
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration: models, bench, mutants, the partition through
+# placement and the early sign-off of every level
+LANES := $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' rtl/bpa_pkg.sv)
+CI = build/ci
+
+.PHONY: ci ci-verify ci-flow
+ci: ci-verify ci-flow
+
+ci-verify:
+	python3 model/test_bpa_model.py
+	python3 model/cycle_estimate.py --lanes $(LANES) --sqrt-depth 13
+	signoff run signoff/baeza_bpa.toml --only lock,design,bench,mutants --out $(CI)/baeza_bpa
+	signoff run signoff/bpa_partition.toml --only lock,design,bench --out $(CI)/bpa_partition
+
+ci-flow: place-partition place-top
+	signoff run signoff/bpa_partition.toml --early $(PARTITION_RESULTS)/3_place.odb --out $(CI)/bpa_partition.early
+	signoff run signoff/baeza_bpa.toml --early $(TOP_RESULTS)/3_place.odb --out $(CI)/baeza_bpa.early

@@ -26,8 +26,8 @@ First review
      - blocks sign-off
      - Each bank grants the oldest step first and round-robin only among lanes
        of one step.
-     - bench run ``workload`` (``chirp_cycles``); ``model/cycle_estimate.py``
-       at three geometries
+     - bench run ``test=workload`` (704 cycles a chirp at three lanes, limit
+       853); ``model/cycle_estimate.py`` at three geometries (716 nominal)
    * - DR2
      - At P = 2 and 4, arbiters that see only queue heads can apply two
        updates to one pixel out of sample order. With a pixel at 32,700 and
@@ -35,7 +35,7 @@ First review
      - breaks function
      - The walker tags a request with the earlier request to the same pixel,
        and the bank holds a tagged request until that one has been granted.
-     - bench run ``pitch`` (P = 2 and 4, saturating sums, bit-exact);
+     - bench run ``test=pitch`` (P = 2 and 4, saturating sums, bit-exact);
        RTL assertion on same-pixel grant order
    * - DR3
      - A new column and register writes took effect partway through a chirp, at
@@ -46,20 +46,21 @@ First review
        chirp n retires during chirp n and the entering column joins at chirp
        n + 1, whose start waits for the last clear. One retire per chirp,
        further scrolls wait in a counter.
-     - bench runs ``scroll`` and ``midchirp``, bit-exact
+     - bench runs ``test=scroll`` and ``test=registers``, bit-exact
    * - DR4
      - With the output stalled, every second write of the even/odd output buffer
        meets the read on the same single-port macro.
      - breaks function
      - The write wins and the read waits behind a skid register.
-     - bench run ``backpressure`` (random ``m_axis_tready``)
+     - bench run ``test=stall`` (random ``m_axis_tready``)
    * - DR5
      - ``rst_n`` did not clear the accumulator macros, so the first 64 retired
        columns after a reset carried old or unknown sums.
      - breaks function
      - All banks are cleared in 512 cycles after ``rst_n`` release, and chirps
        and scrolls wait for it.
-     - bench run ``resets``; four-state reset simulation (open)
+     - bench run ``test=reset`` (a full window of retires after a reset);
+       four-state reset simulation (open)
    * - DR6
      - Early SRAM clocks, unshared derate and the spread inside a partition gave
        about 0.78 ns of skew against the 0.7 ns limit.
@@ -87,12 +88,12 @@ First review
      - breaks function
      - Each port's ``BIST_CLK`` shares the gated clock of its ``CLK``, the
        gates open in ``mbist``, and all 72 pins are sinks.
-     - bench run ``bist``; flat clock script (open)
+     - bench run ``test=bist``; flat clock script (open)
    * - DR10
      - A partition of 1,980 by 990 um holds only about 4,300 flops at 52%.
      - costs margin
      - The outline is sized from the first scan netlist's area at 52%.
-     - floorplan check in CI
+     - floorplan check in CI (52.14% on a 2,210 by 1,108 um outline)
    * - DR11
      - Insertion at the top's output flops was said to break the 4.2 ns output
        budget.
@@ -124,8 +125,8 @@ Second review
        stays high for the whole column. ``bc_ready`` means room for two
        groups, counting every group sent four or more cycles earlier, and the
        top leaves four cycles between groups.
-     - bench run ``backpressure`` (output stalled until the buffer is full while
-       a column retires)
+     - bench run ``test=scroll`` (output stalled until the buffer is full,
+       then a retire waits for room), bit-exact
    * - R2
      - Port budgets had no clock reference. Measured from the ``clk`` port, the
        planned insertion leaves the output budget 0.08 ns short, and inputs
@@ -144,7 +145,7 @@ Second review
      - Writes go to a staged set, which a ``COMMIT`` write copies to the active
        set. The top takes one snapshot per chirp and holds it on ``cfg_*``
        until all four partitions have copied it with the first group.
-     - bench run ``midchirp``
+     - bench run ``test=registers`` (writes and ``COMMIT`` in mid-chirp)
    * - R4
      - A ``reg_rst_n`` alone during a write let the ``clk`` side sample address
        and data that the reset was changing, so a wrong register could be
@@ -153,7 +154,10 @@ Second review
      - Address, write enable and data are held in ``reg_clk`` registers without
        reset, loaded only while the port is idle. The minimum ``reg_rst_n``
        length covers the handshake's return to idle.
-     - bench run ``resets`` (reset in each cycle of a transfer)
+     - bench run ``test=reset_sweep`` (each reset swept over a transfer). The
+       sweep also showed ``reg_ack`` rising in the first cycles of a core
+       reset, which was fixed by taking ``rst_n`` into the port through its own
+       ``reg_clk`` synchronizer
    * - R5
      - North-south supply current passes through the partitions' TopMetal1
        straps, which neither the partition run nor the top run sees in full.

@@ -17,21 +17,26 @@ with ``clk`` at the centre of that edge. The lanes sit behind the pins, the
 crossbar in the centre, and each bank accumulator along its macro's pin edge.
 
 The outline is sized from the area of the first scan netlist at a starting
-utilization of 52%, counting macros and standard cells over the core area.
+utilization of 52%, counting macros, standard cells and tie cells over the core
+area. The plan's estimate assumed 5,000 flops and 12,000 other cells. The first
+scan netlist at three lanes holds 5,961 scan flops and 16,692 other logic
+cells, which gives the outline that is used.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Estimate
+     - Plan
+     - First scan netlist
    * - Four bank macros
      - 602,600 um2
-   * - 5,000 scan flops at 64 um2
-     - 320,000 um2
-   * - 12,000 other cells at 12 um2
-     - 144,000 um2
+     - 602,600 um2
+   * - Standard cells
+     - 464,000 um2
+     - about 660,000 um2 with tie cells
    * - Core at 52%
-     - 2,051,000 um2, 2,026 by 1,013 um
+     - 2,026 by 1,013 um
+     - 2,205 by 1,100 um (die 2,210 by 1,108 um)
 
 The partition routes signals on Metal1 to Metal5. Its grid uses Metal5 straps,
 which also cross the macros' Metal4 supply pins, and TopMetal1 straps over the
@@ -51,11 +56,14 @@ channel between the two partitions of a row is at most 30 um.
      - Sum
      - Size
    * - Width
-     - 60 + 2,030 + 30 + 2,030 + 60
-     - about 4,210 um
+     - 60 + 2,210 + 30 + 2,210 + 60
+     - 4,571 um
    * - Height
-     - 40 + 1,015 + 700 + 1,015 + 30
-     - about 2,800 um
+     - 42 + 1,108 + 699 + 1,108 + 34
+     - 2,990 um
+
+The aspect ratio is 1.53. The margins are rounded up to whole rows, and the
+channels are 29.8 um.
 
 The spine holds the top's logic from west to east in data-flow order: chirp
 input and range-profile macros, rotator, broadcast and scroll control, then

@@ -17,7 +17,7 @@ TOP_INPUTS = $(TOP_FLOW_DIR)/*.mk $(TOP_FLOW_DIR)/*.tcl $(TOP_ROOT)/constraints/
 .PHONY: place-top clean-top
 
 # the stages rerun when the content of an input changes, not its date
-place-top:
+place-top: $(STAMPS)/partition-abstract.done
 	@mkdir -p $(TOP_WORK)
 	@test -f $(TOP_PARTITION_VIEWS)/bpa_partition.lef || { echo "no partition abstract in $(TOP_PARTITION_VIEWS)"; exit 1; }
 	@cat $(sort $(wildcard $(TOP_INPUTS))) | sha256sum | cut -d' ' -f1 > $(TOP_WORK)/inputs.new

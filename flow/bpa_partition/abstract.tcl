@@ -23,7 +23,7 @@ read_sdc $::env(PROJECT_ROOT)/constraints/bpa_partition_func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name bpa_partition_$corner $results/bpa_partition_$corner.lib
+write_timing_model -library_name bpa_partition_$corner $results/bpa_partition_${corner}_placed.lib
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $results/bpa_partition.lef
 }
