@@ -24,6 +24,10 @@ sdc = ["constraints/bpa_partition_mbist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the top's single-port macros, only for the top bench that tests the partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 # Every data port is registered on both sides of the boundary, so the top
 # and the partition split the period, 40% outside and 60% inside each way.
 [[timing.port]]
