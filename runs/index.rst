@@ -39,7 +39,7 @@ standard cells and macros over the core.
    * - :doc:`top_place`
      - ``baeza_bpa``
      - detailed placement
-     - +0.242
+     - +0.389
      - 0.000
      - -0.23
      - not routed

@@ -2,7 +2,9 @@ Top placement
 =============
 
 The top was placed with the partition's placement-stage abstract (``make
-place-top``, four threads, about four minutes).
+place-top``, four threads, about seven minutes). The excerpt below is from the
+run before scan replacement; the last row of the table is the final run, with
+every flop of the top a scan flop (2,429 ``sdfrbpq_1`` and 233 ``sdfrbpq_2``).
 
 .. code-block:: text
 
@@ -31,6 +33,8 @@ place-top``, four threads, about four minutes).
      - +0.18
    * - ``bist_mode`` also freed, ``repair_timing`` after detailed placement
      - +0.242
+   * - The top's own 2,662 flops scan-replaced before the floorplan
+     - +0.389
 
 The abstract of the placed partition carried 14.2 to 17.6 ns of clock-tree
 delay, because its clock net has no tree yet. The placement-stage views now set

@@ -18,7 +18,7 @@ GDS and the full sign-off are the next stage.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, slow corner with OCV | 8.474 ns | +0.488 ns setup slack, placed, ideal clock | `runs/partition_place.rst` |
-| Core clock, top, slow corner with OCV | 8.474 ns | +0.242 ns setup slack, placed, partition abstract (estimate) | `runs/top_place.rst` |
+| Core clock, top, slow corner with OCV | 8.474 ns | +0.389 ns setup slack, placed with scan flops, partition abstract (estimate) | `runs/top_place.rst` |
 | Sustained update rate | at least 80% of 4 x LANES a cycle | 97.0% (704 cycles a chirp, LANES = 3) | bench run `test=workload` |
 | Starting utilization, partition | 52% | 52.14% | `runs/partition_place.rst` |
 | Channels between partitions | at most 30 um | 29.79 um | `runs/top_place.rst` |
