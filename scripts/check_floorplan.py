@@ -14,7 +14,7 @@ except ImportError:
     if os.environ.get("CHECK_FLOORPLAN_INNER"):
         sys.exit("check_floorplan: no odb module in openroad -python")
     os.environ["CHECK_FLOORPLAN_INNER"] = "1"
-    command = ["openroad", "-no_splash", "-exit", "-python", os.path.abspath(__file__)] + sys.argv[1:]
+    command = ["openroad", "-no_splash", "-exit", "-python", os.path.abspath(sys.argv[0])] + sys.argv[1:]
     sys.exit(subprocess.call(command))
 
 UTILIZATION_PCT = 52.0
@@ -89,12 +89,12 @@ def check_utilization(placed_path, block):
         fail(f"starting utilization {start:.2f}% is not within {UTILIZATION_TOLERANCE} of {UTILIZATION_PCT}%")
 
 
-def check_outline(block):
+def check_outline(block, aspect=ASPECT, tolerance=0.02):
     die = block.getDieArea()
     ratio = die.dx() / die.dy()
-    note(f"outline {um(block, die.dx()):.2f} x {um(block, die.dy()):.2f} um")
-    if abs(ratio - ASPECT) > 0.02:
-        fail(f"outline is {ratio:.3f}:1, not {ASPECT}:1")
+    note(f"outline {um(block, die.dx()):.2f} x {um(block, die.dy()):.2f} um, {ratio:.3f}:1")
+    if abs(ratio - aspect) > tolerance:
+        fail(f"outline is {ratio:.3f}:1, not within {tolerance} of {aspect}:1")
 
 
 def signal_pin_centre(master):
@@ -107,6 +107,20 @@ def signal_pin_centre(master):
         xs.append((box.xMin() + box.xMax()) / 2)
         ys.append((box.yMin() + box.yMax()) / 2)
     return sum(xs) / len(xs), sum(ys) / len(ys)
+
+
+def faces(inst, y):
+    """True when the signal pins of inst lie on the side of its middle towards y."""
+    _, pin_y = signal_pin_centre(inst.getMaster())
+    point = odb.Point(0, int(pin_y))
+    inst.getTransform().apply(point)
+    box = inst.getBBox()
+    middle = (box.yMin() + box.yMax()) / 2
+    return (point.y() - middle) * (y - middle) > 0
+
+
+def is_fixed(inst):
+    return inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")
 
 
 def check_macros(block):
@@ -133,16 +147,9 @@ def check_macros(block):
         wanted = "MX" if south else "R0"
         if orient != wanted:
             fail(f"{name} is {orient}, the {'south' if south else 'north'} pair must be {wanted}")
-        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+        if not is_fixed(inst):
             fail(f"{name} is {inst.getPlacementStatus()}, not fixed")
-
-        # pin edge towards the centre
-        _, pin_y = signal_pin_centre(inst.getMaster())
-        transform = inst.getTransform()
-        point = odb.Point(0, int(pin_y))
-        transform.apply(point)
-        macro_mid = (box.yMin() + box.yMax()) / 2
-        if (point.y() - macro_mid) * (centre_y - macro_mid) <= 0:
+        if not faces(inst, centre_y):
             fail(f"{name} has its pin edge away from the centre")
 
         # keep-out on the inner sides
@@ -164,6 +171,24 @@ def check_macros(block):
         fail("the bank macros do not fill the four corners")
 
 
+def signal_pins(block, top_layer):
+    """The name and first shape of every placed signal port, after failing those unplaced or too high."""
+    top_level = block.getTech().findLayer(top_layer).getRoutingLevel()
+    shapes = []
+    for bterm in [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]:
+        name = bterm.getName()
+        pins = bterm.getBPins()
+        if not pins or pins[0].getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED"):
+            fail(f"pin {name} is not placed")
+            continue
+        box = pins[0].getBoxes()[0]
+        if box.getTechLayer().getRoutingLevel() > top_level:
+            fail(f"pin {name} is on {box.getTechLayer().getName()}, above {top_layer}")
+        shapes.append((name, box))
+    note(f"{len(shapes)} signal pins placed")
+    return shapes
+
+
 def check_pins(block):
     die = block.getDieArea()
     core = block.getCoreArea()
@@ -180,31 +205,16 @@ def check_pins(block):
         else:
             high = min(high, box.xMin())
     note(f"pin gap {um(block, low):.1f} to {um(block, high):.1f} um on the south edge")
-    count = 0
-    for bterm in block.getBTerms():
-        if bterm.getSigType() in ("POWER", "GROUND"):
-            continue
-        count += 1
-        name = bterm.getName()
-        pins = bterm.getBPins()
-        if not pins or not pins[0].getPlacementStatus() in ("PLACED", "FIRM", "LOCKED"):
-            fail(f"pin {name} is not placed")
-            continue
-        for box in pins[0].getBoxes():
-            layer = box.getTechLayer()
-            if layer.getRoutingLevel() > block.getTech().findLayer(TOP_ROUTING_LAYER).getRoutingLevel():
-                fail(f"pin {name} is on {layer.getName()}, above {TOP_ROUTING_LAYER}")
-            if box.yMin() != die.yMin():
-                fail(f"pin {name} is not on the south edge")
-            elif box.xMin() < low or box.xMax() > high:
-                fail(f"pin {name} at x = {um(block, box.xMin()):.1f} um is outside the gap between the south macros")
-            if name == "clk":
-                centre = (box.xMin() + box.xMax()) / 2
-                offset = um(block, abs(centre - (die.xMin() + die.xMax()) / 2))
-                if offset > CLOCK_TOLERANCE_UM:
-                    fail(f"clk is {offset:.1f} um from the centre of the south edge")
-            break
-    note(f"{count} signal pins")
+    for name, box in signal_pins(block, TOP_ROUTING_LAYER):
+        if box.yMin() != die.yMin():
+            fail(f"pin {name} is not on the south edge")
+        elif box.xMin() < low or box.xMax() > high:
+            fail(f"pin {name} at x = {um(block, box.xMin()):.1f} um is outside the gap between the south macros")
+        if name == "clk":
+            centre = (box.xMin() + box.xMax()) / 2
+            offset = um(block, abs(centre - (die.xMin() + die.xMax()) / 2))
+            if offset > CLOCK_TOLERANCE_UM:
+                fail(f"clk is {offset:.1f} um from the centre of the south edge")
 
 
 def check_supply(block):
@@ -234,10 +244,10 @@ def check_supply_pins(block):
         fail(f"{len(loose)} supply pins are on no net, e.g. on {loose[0]}")
 
 
-def check_layers(config):
-    if config.get("MIN_ROUTING_LAYER") != "Metal2" or config.get("MAX_ROUTING_LAYER") != TOP_ROUTING_LAYER:
+def check_layers(config, top_layer=TOP_ROUTING_LAYER):
+    if config.get("MIN_ROUTING_LAYER") != "Metal2" or config.get("MAX_ROUTING_LAYER") != top_layer:
         fail(f"routing layers are {config.get('MIN_ROUTING_LAYER')} to {config.get('MAX_ROUTING_LAYER')}, "
-             f"not Metal2 to {TOP_ROUTING_LAYER} above the Metal1 rails")
+             f"not Metal2 to {top_layer} above the Metal1 rails")
 
 
 def source_of(net):
@@ -298,17 +308,31 @@ def check_scan(block):
             break
 
 
-def main():
+def arguments(design):
     parser = argparse.ArgumentParser()
     parser.add_argument("odb")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                                                         "..", "flow", "bpa_partition", "config.mk"))
+                                                         "..", "flow", design, "config.mk"))
     args = parser.parse_args()
     if not os.path.exists(args.odb):
         sys.exit(f"check_floorplan: {args.odb} does not exist")
     _, block = load(args.odb)
     if block is None:
         sys.exit(f"check_floorplan: {args.odb} holds no block")
+    if block.getName() != design:
+        sys.exit(f"check_floorplan: {args.odb} holds {block.getName()}, not {design}")
+    return args, block
+
+
+def finish():
+    if failures:
+        print(f"check_floorplan: {len(failures)} failures")
+        sys.exit(1)
+    print("check_floorplan: pass")
+
+
+def main():
+    args, block = arguments("bpa_partition")
     check_utilization(args.odb, block)
     check_outline(block)
     check_macros(block)
@@ -317,10 +341,8 @@ def main():
     check_supply_pins(block)
     check_layers(settings(args.config))
     check_scan(block)
-    if failures:
-        print(f"check_floorplan: {len(failures)} failures")
-        sys.exit(1)
-    print("check_floorplan: pass")
+    finish()
 
 
-main()
+if __name__ == "__main__":
+    main()

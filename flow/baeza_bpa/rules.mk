@@ -14,7 +14,7 @@ TOP_INPUTS = $(TOP_FLOW_DIR)/*.mk $(TOP_FLOW_DIR)/*.tcl $(TOP_ROOT)/constraints/
   $(TOP_ROOT)/designs/baeza_bpa.json $(TOP_ROOT)/rtl/*.sv \
   $(TOP_PARTITION_VIEWS)/bpa_partition.lef $(TOP_PARTITION_VIEWS)/bpa_partition_*.lib
 
-.PHONY: place-top clean-top
+.PHONY: place-top check-top clean-top
 
 # the stages rerun when the content of an input changes, not its date
 place-top: $(STAMPS)/partition-abstract.done
@@ -25,6 +25,10 @@ place-top: $(STAMPS)/partition-abstract.done
 	$(TOP_ORFS) place
 	mv $(TOP_WORK)/inputs.new $(TOP_WORK)/inputs.sha
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
+	$(PYTHON_EXE) $(TOP_ROOT)/scripts/check_top_floorplan.py $(TOP_RESULTS)/3_place.odb
+
+check-top:
+	$(PYTHON_EXE) $(TOP_ROOT)/scripts/check_top_floorplan.py $(TOP_RESULTS)/3_place.odb
 
 clean-top:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/inputs.sha

@@ -1,0 +1,180 @@
+#!/usr/bin/env python3
+"""Usage: check_top_floorplan.py PLACED.odb [--config flow/baeza_bpa/config.mk]"""
+
+import re
+
+from check_floorplan import (arguments, check_layers, check_outline, check_supply_pins, fail, faces, finish,
+                             is_fixed, note, settings, signal_pins, um)
+
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.05
+SIDE_MARGIN_UM = (55.0, 65.0)
+SOUTH_MARGIN_MIN_UM = 40.0
+MARGIN_TOLERANCE_UM = 0.5
+CHANNEL_MAX_UM = 30.0
+SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+SRAM_END_TOLERANCE_UM = 1.0
+RANGE_BUFFER = re.compile(r"u_range_buffer\.")
+OUTPUT_BUFFER = re.compile(r"u_output_path\.u_buffer\.")
+TOP_ROUTING_LAYER = "TopMetal1"
+TAP_LAYER = "TopMetal2"
+TAP_TOLERANCE_UM = 0.01
+
+# north row west to east, then south row
+PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
+
+
+def on_edge(die, box, edge):
+    return {"south": box.yMin() == die.yMin(), "north": box.yMax() == die.yMax(),
+            "west": box.xMin() == die.xMin(), "east": box.xMax() == die.xMax()}[edge]
+
+
+def check_partitions(block, config):
+    insts = [block.findInst(name) for name in PARTITIONS]
+    missing = [name for name, inst in zip(PARTITIONS, insts) if inst is None
+               or inst.getMaster().getName() != "bpa_partition"]
+    if missing:
+        fail(f"no bpa_partition instance {', '.join(missing)}")
+        return None
+    north_west, north_east, south_west, south_east = [inst.getBBox() for inst in insts]
+    spine = (max(south_west.yMax(), south_east.yMax()), min(north_west.yMin(), north_east.yMin()))
+    note(f"spine {um(block, spine[0]):.2f} to {um(block, spine[1]):.2f} um")
+    if spine[1] <= spine[0]:
+        fail("the north row of partitions does not lie north of the south row")
+        return None
+    for inst in insts:
+        name = inst.getName()
+        wanted = "R0" if name in PARTITIONS[:2] else "MX"
+        if inst.getOrient() != wanted:
+            fail(f"{name} is {inst.getOrient()}, not {wanted}")
+        if not is_fixed(inst):
+            fail(f"{name} is {inst.getPlacementStatus()}, not fixed")
+        if not faces(inst, sum(spine) / 2):
+            fail(f"{name} has its pin edge away from the spine")
+
+    for row, west, east in (("north", north_west, north_east), ("south", south_west, south_east)):
+        channel = um(block, east.xMin() - west.xMax())
+        note(f"{row} channel {channel:.2f} um")
+        if not 0 < channel <= CHANNEL_MAX_UM:
+            fail(f"{row} channel is {channel:.2f} um, not above 0 and at most {CHANNEL_MAX_UM} um")
+
+    # margins against the flow's settings
+    die = block.getDieArea()
+    side = float(config["TOP_MARGIN_WEST"])
+    south = float(config["TOP_MARGIN_SOUTH"])
+    margins = (
+        ("west", um(block, min(north_west.xMin(), south_west.xMin()) - die.xMin()), side),
+        ("east", um(block, die.xMax() - max(north_east.xMax(), south_east.xMax())), side),
+        ("south", um(block, min(south_west.yMin(), south_east.yMin()) - die.yMin()), south),
+    )
+    for edge, margin, setting in margins:
+        note(f"{edge} margin {margin:.2f} um")
+        if abs(margin - setting) > MARGIN_TOLERANCE_UM:
+            fail(f"{edge} margin is {margin:.2f} um, the flow sets {setting} um")
+    if not SIDE_MARGIN_UM[0] <= side <= SIDE_MARGIN_UM[1]:
+        fail(f"side margin {side} um is outside {SIDE_MARGIN_UM[0]} to {SIDE_MARGIN_UM[1]} um")
+    if south < SOUTH_MARGIN_MIN_UM:
+        fail(f"south margin {south} um is below {SOUTH_MARGIN_MIN_UM} um")
+    return insts, spine
+
+
+def check_srams(block, partitions, spine):
+    srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM]
+    tolerance = int(SRAM_END_TOLERANCE_UM * block.getDbUnitsPerMicron())
+    west_end = min(inst.getBBox().xMin() for inst in partitions)
+    east_end = max(inst.getBBox().xMax() for inst in partitions)
+    ends = {"west": 0, "east": 0}
+    for inst in srams:
+        name = inst.getName()
+        box = inst.getBBox()
+        if RANGE_BUFFER.match(name):
+            end = "west"
+            offset = box.xMin() - west_end
+        elif OUTPUT_BUFFER.match(name):
+            end = "east"
+            offset = east_end - box.xMax()
+        else:
+            fail(f"{name} belongs to neither SRAM pair")
+            continue
+        ends[end] += 1
+        if abs(offset) > tolerance:
+            fail(f"{name} is {um(block, offset):.2f} um from the {end} end of the spine")
+        if box.yMin() < spine[0] or box.yMax() > spine[1]:
+            fail(f"{name} reaches out of the spine")
+        if not is_fixed(inst):
+            fail(f"{name} is {inst.getPlacementStatus()}, not fixed")
+        if not faces(inst, sum(spine) / 2):
+            fail(f"{name} has its pin edge away from the spine's logic")
+    note(f"{ends['west']} SRAMs at the west end, {ends['east']} at the east end")
+    if ends != {"west": 2, "east": 2}:
+        fail(f"expected two SRAMs at each end of the spine, found {ends['west']} and {ends['east']}")
+
+
+def check_pins(block, partitions, spine, config):
+    die = block.getDieArea()
+    south_west = partitions[2].getBBox()
+    south_east = partitions[3].getBBox()
+    sides = (
+        ("clock and reset", r"clk|rst_n", "south", (die.xMin(), south_west.xMin())),
+        ("chirp input", r"s_axis_.*", "west", spine),
+        ("magnitude output", r"m_axis_.*", "east", spine),
+        ("register", r"reg_.*", "south", ((die.xMin() + die.xMax()) // 2, die.xMax())),
+        ("test", r"test_mode|scan_en|scan_in.*|scan_out.*|bist_mode|bist_done|bist_fail", "south",
+         (south_west.xMax(), south_east.xMin())),
+    )
+    misplaced = {group: [] for group, _, _, _ in sides}
+    for name, box in signal_pins(block, config["MAX_ROUTING_LAYER"]):
+        side = [(group, edge, span) for group, pattern, edge, span in sides if re.fullmatch(pattern, name)]
+        if not side:
+            fail(f"pin {name} has no side in the floorplan")
+            continue
+        group, edge, span = side[0]
+        low, high = (box.xMin(), box.xMax()) if edge in ("south", "north") else (box.yMin(), box.yMax())
+        if not on_edge(die, box, edge):
+            misplaced[group].append(f"{name} is not on the {edge} edge")
+        elif low < span[0] or high > span[1]:
+            misplaced[group].append(f"{name} at {um(block, low):.2f} um lies outside {um(block, span[0]):.2f} "
+                                    f"to {um(block, span[1]):.2f} um on the {edge} edge")
+    for group, problems in misplaced.items():
+        if problems:
+            fail(f"{len(problems)} {group} pins are misplaced, e.g. {problems[0]}")
+
+
+def check_taps(block, config):
+    die = block.getDieArea()
+    dbu = block.getDbUnitsPerMicron()
+    size = int(round(float(config["TOP_TAP_SIZE"]) * dbu))
+    step = float(config["TOP_TAP_STEP"]) * dbu
+    tolerance = TAP_TOLERANCE_UM * dbu
+    places = [("north", 1), ("north", 3), ("north", 5), ("south", 2), ("south", 4)]
+    for net, shift in (("VDD", 0), ("VSS", step)):
+        term = block.findBTerm(net)
+        boxes = [box for pin in term.getBPins() for box in pin.getBoxes()] if term else []
+        note(f"{net}: {len(boxes)} supply pins")
+        if len(boxes) != len(places):
+            fail(f"{net} has {len(boxes)} supply pins, not {len(places)} taps")
+        for edge, sixths in places:
+            x = die.xMin() + die.dx() * sixths / 6 + shift
+            if not any(box.getTechLayer().getName() == TAP_LAYER and on_edge(die, box, edge)
+                       and box.getDX() == size and box.getDY() == size
+                       and abs((box.xMin() + box.xMax()) / 2 - x) <= tolerance for box in boxes):
+                fail(f"{net} has no {um(block, size):g} um {TAP_LAYER} tap at x = {um(block, x):.2f} um "
+                     f"on the {edge} edge")
+
+
+def main():
+    args, block = arguments("baeza_bpa")
+    config = settings(args.config)
+    check_outline(block, ASPECT, ASPECT_TOLERANCE)
+    placed = check_partitions(block, config)
+    if placed:
+        check_srams(block, *placed)
+        check_pins(block, *placed, config)
+    check_taps(block, config)
+    check_supply_pins(block)
+    check_layers(config, TOP_ROUTING_LAYER)
+    finish()
+
+
+if __name__ == "__main__":
+    main()
