@@ -506,7 +506,8 @@ released synchronously by the top.
    * - ``retire_done``
      - out
      - 1
-     - one-cycle pulse after the last clear is written
+     - one-cycle pulse with the last pixel, once the last clear has been
+       granted; any later operation at that bank sees the cleared value
    * - ``chirp_done``
      - out
      - 1

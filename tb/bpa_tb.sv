@@ -314,7 +314,7 @@ module bpa_tb;
     reg_expect(ADDR_RETIRES, read_register(ADDR_RETIRES, lanes), 32'hFFFF_FFFF, label);
     reg_expect(ADDR_BASE, read_register(ADDR_BASE, lanes), 32'hFFFF_FFFF, label);
     reg_expect(ADDR_SCROLL, read_register(ADDR_SCROLL, lanes), 32'h0000_000F, label);
-    reg_expect(ADDR_STATUS, 32'h1, 32'h7, label);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1F, label);
   endtask
 
   logic [7:0] reset_addresses[16] = '{ADDR_CTRL, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_SCROLL, ADDR_BASE, ADDR_LEAD,
@@ -327,7 +327,7 @@ module bpa_tb;
     foreach (reset_addresses[i])
       reg_expect(reset_addresses[i], read_register(reset_addresses[i], lanes), 32'hFFFF_FFFF, label);
     reg_read(ADDR_STATUS, data);
-    if (data[2:1] !== 2'b00 || data[31:5] !== 0)
+    if (data[2:1] !== 2'b00 || data[31:5] !== 0 || (!bist_mode && data[4:3] !== 2'b00))
       fail($sformatf("%s: STATUS reads %h after reset", label, data));
   endtask
 
@@ -712,8 +712,73 @@ module bpa_tb;
     stream_idle();
   endtask
 
+  // chirp boundaries at pitch 4
+  task automatic retire_window();
+    int retired;
+    int count;
+    retired = 0;
+    while (retired < COLUMNS) begin
+      count = COLUMNS - retired;
+      if (count > PENDING_MAX - pending)
+        count = PENDING_MAX - pending;
+      prime_scrolls(count);
+      retired = retired + pending;
+      send_plain(pending, 0);
+    end
+  endtask
+
+  function automatic int big_kind();
+    int pick;
+    pick = random_range(0, 3);
+    return (pick == 0) ? SAMPLES_ALTERNATE : (pick == 1) ? SAMPLES_PUSH : SAMPLES_BIG;
+  endfunction
+
+  // the first chirp ends on the bins that the second one starts with, so the
+  // tail of one and the head of the next meet at the same pixels in the queues
+  task automatic order_round();
+    geometry_t g;
+    logic [23:0] position;
+    bit accepted;
+    bit first_sent;
+    int first_bin;
+    int first_count;
+    int overlap;
+    g.pitch = 2'd2;
+    g.r0 = 12'(random_range(150, 400));
+    first_bin = random_range(0, 150);
+    first_count = random_range(72, 120);
+    g.y0 = 12'(int'(g.r0) + first_bin + random_range(-4, 24));
+    g.dcol = 12'(random_range(12'h100, 12'hC00));
+    g.window = window_word(first_bin, first_count);
+    g.phi0 = 16'(random_range(0, 3) * 16384);
+    g.dphi = (random32() % 2 == 0) ? 16'd0 : 16'(random_range(1, 64));
+    wait_chirps_done("order round");
+    commit_geometry(g);
+    position = {base + 16'(random_range(0, 63)), 8'(random32())};
+    overlap = random_range(6, 18);
+    first_sent = 0;
+    hold_release = 0;
+    fork
+      begin
+        make_samples(big_kind(), random_range(12000, 24000));
+        send_chirp(position, 1'b0, accepted);
+        first_sent = 1;
+        make_samples(big_kind(), random_range(12000, 24000));
+        send_chirp(position, 1'b1, accepted);
+      end
+      begin
+        wait (first_sent);
+        wait_chirp_started();
+        reg_write(ADDR_WINDOW, window_word(first_bin + (first_count & ~3) - overlap, random_range(48, 96)));
+        reg_write(ADDR_COMMIT, 32'd1);
+        hold_release = 1;
+      end
+    join
+    stream_idle();
+  endtask
+
   task automatic test_pitch();
-    start_watchdog(400.0);
+    start_watchdog(1200.0);
     ready_percent = 100;
     power_on();
     reg_write(ADDR_LEAD, 32'd32);
@@ -722,6 +787,16 @@ module bpa_tb;
     pitch_phase(1, 12'h100, 8);
     pitch_phase(2, 12'h180, 8);
     pitch_phase(3, 12'h0C0, 4);
+    wait_idle("pitch phases");
+
+    // chirp boundaries that meet at the same pixels
+    reg_write(ADDR_CTRL, 32'h1);
+    for (int i = 0; i < 4; i++)
+      order_round();
+    wait_chirps_done("pitch order rounds");
+    reg_write(ADDR_WINDOW, window_word(0, 0));
+    reg_write(ADDR_COMMIT, 32'd1);
+    retire_window();
     wait_idle("pitch end");
     $display("pitch: %0d chirps, %0d valid updates, %0d words checked", chirps, valid_updates, words_checked);
   endtask
@@ -1093,10 +1168,51 @@ module bpa_tb;
   endtask
 
   // memory BIST
-  task automatic test_bist();
+  // outside mbist mode no controller runs, so both results stay low
+  bit bist_output_wrong = 0;
+
+  always @(posedge clk) begin
+    if (armed && !bist_mode && (bist_done !== 1'b0 || bist_fail !== 1'b0)) begin
+      if (!bist_output_wrong)
+        fail($sformatf("bist_done %b bist_fail %b outside mbist mode", bist_done, bist_fail));
+      bist_output_wrong = 1;
+    end else begin
+      bist_output_wrong = 0;
+    end
+  end
+
+  // mode changes are made only while rst_n is asserted
+  task automatic bist_reset(bit mode);
+    rst_n = 1'b0;
+    reset();
+    #(core_reset_ns / 2.0);
+    bist_mode = mode;
+    #(core_reset_ns / 2.0);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic run_bist(string label, output longint length);
     longint start;
+    start = cycle;
+    wait_cycles(4);
+    if (bist_done)
+      fail($sformatf("%s: bist_done high at the start of BIST", label));
+    while (!bist_done && cycle - start < BIST_BOUND)
+      @(posedge clk);
+    length = cycle - start;
+    if (!bist_done)
+      fail($sformatf("%s: bist_done not high within %0d cycles", label, BIST_BOUND));
+    if (bist_fail !== 1'b0)
+      fail($sformatf("%s: bist_fail high", label));
+  endtask
+
+  task automatic test_bist();
+    longint length;
+    longint rerun;
+    int cut;
     logic [31:0] data;
-    start_watchdog(400.0);
+    start_watchdog(600.0);
     ready_percent = 100;
     bist_mode = 1'b1;
     rst_n = 1'b0;
@@ -1105,23 +1221,48 @@ module bpa_tb;
     reg_rst_n = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
-    start = cycle;
-    wait_cycles(4);
-    if (bist_done)
-      fail("bist_done high at the start of BIST");
-    while (!bist_done && cycle - start < BIST_BOUND)
-      @(posedge clk);
-    if (!bist_done)
-      fail($sformatf("bist_done not high within %0d cycles", BIST_BOUND));
-    $display("bist: done after %0d cycles, fail %b", cycle - start, bist_fail);
-    if (bist_fail !== 1'b0)
-      fail("bist_fail high");
+    run_bist("first run", length);
+    $display("bist: done after %0d cycles, fail %b", length, bist_fail);
     wait_cycles(50);
     if (bist_done !== 1'b1 || bist_fail !== 1'b0)
       fail("BIST result did not hold");
     reg_read(ADDR_STATUS, data);
     if (data[4:3] !== 2'b01)
       fail($sformatf("STATUS reads %h after BIST, expected BIST_DONE set and BIST_FAIL clear", data));
+
+    // a reset part-way through restarts every controller from the beginning
+    bist_reset(1'b1);
+    cut = random_range(200, int'(length) - 200);
+    wait_cycles(cut);
+    if (bist_done)
+      fail($sformatf("bist_done high %0d cycles into a BIST run", cut));
+    bist_reset(1'b1);
+    run_bist("rerun after a reset", rerun);
+    if (rerun != length)
+      fail($sformatf("BIST after a reset %0d cycles into the run took %0d cycles, the full run %0d", cut, rerun, length));
+
+    // a reset in mid-run that leaves mbist mode, then traffic on the tested banks
+    bist_reset(1'b1);
+    wait_cycles(random_range(200, int'(length) - 200));
+    bist_reset(1'b0);
+    wait_cycles(8);
+    wait_ready();
+    expect_reset_registers("after a BIST run cut by rst_n");
+    start_traffic_setup(0);
+    stream_chirps(4, SAMPLES_RANDOM, 3000);
+    wait_idle("after a BIST run cut by rst_n");
+    reg_read(ADDR_STATUS, data);
+    if (data[4:3] !== 2'b00)
+      fail($sformatf("STATUS reads %h in func mode after BIST, expected BIST_DONE and BIST_FAIL clear", data));
+
+    // the next BIST after functional traffic
+    bist_reset(1'b1);
+    run_bist("after traffic", rerun);
+    if (rerun != length)
+      fail($sformatf("BIST after traffic took %0d cycles, the first run %0d", rerun, length));
+    bist_reset(1'b0);
+    wait_ready();
+    $display("bist: %0d words checked", words_checked);
   endtask
 
   // resets in mid-traffic
@@ -1178,6 +1319,27 @@ module bpa_tb;
     start_traffic_setup(1);
     stream_chirps(64, SAMPLES_RANDOM, 500);
     wait_idle("window after rst_n");
+
+    // rst_n just after a chirp starts, while the partitions prepare its column table
+    // with nothing else in flight the table is prepared from about 35 cycles
+    // after the chirp's last beat, so the reset falls 28 to 64 cycles after it
+    for (int i = 0; i < 3; i++) begin
+      bit accepted;
+      int delay_cycles;
+      start_traffic_setup(0);
+      stream_chirps(1, SAMPLES_RANDOM, 3000);
+      wait_chirps_done("before rst_n at a chirp start");
+      make_samples(SAMPLES_RANDOM, 3000);
+      send_chirp(next_position(1), 1'b0, accepted);
+      delay_cycles = random_range(28, 64);
+      wait_cycles(delay_cycles);
+      core_reset(0.0);
+      wait_ready();
+      expect_reset_registers($sformatf("after rst_n %0d cycles after a chirp's last beat", delay_cycles));
+    end
+    start_traffic_setup(1);
+    stream_chirps(6, SAMPLES_RANDOM, 3000);
+    wait_idle("after rst_n at a chirp start");
 
     // reg_rst_n alone in mid-traffic
     background_running = 1;
