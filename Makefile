@@ -112,7 +112,7 @@ ci-verify:
 	python3 model/test_bpa_model.py
 	python3 model/cycle_estimate.py --lanes $(LANES) --sqrt-depth 13
 	signoff run signoff/baeza_bpa.toml --only lock,design,bench,mutants --out $(CI)/baeza_bpa
-	signoff run signoff/bpa_partition.toml --only lock,design,bench --out $(CI)/bpa_partition
+	signoff run signoff/bpa_partition.toml --only lock,design,bench,mutants --out $(CI)/bpa_partition
 
 ci-flow: place-partition place-top
 	signoff run signoff/bpa_partition.toml --early $(PARTITION_RESULTS)/3_place.odb --out $(CI)/bpa_partition.early

@@ -15,19 +15,21 @@ GDS and the full sign-off are the next stage.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, partition, slow corner with OCV | 8.474 ns | +0.488 ns setup slack, placed, ideal clock | `runs/partition_place.rst` |
-| Core clock, top, slow corner with OCV | 8.474 ns | +0.389 ns setup slack, placed with scan flops, partition abstract (estimate) | `runs/top_place.rst` |
-| Sustained update rate | at least 80% of 4 x LANES a cycle | 97.0% (704 cycles a chirp, LANES = 3) | bench run `test=workload` |
-| Starting utilization, partition | 52% | 52.14% | `runs/partition_place.rst` |
-| Channels between partitions | at most 30 um | 29.79 um | `runs/top_place.rst` |
-| Cells, four partitions and top | about 81,000 planned | 95,886 at synthesis | `runs/first_synthesis.rst` |
-| Clock insertion | at most 5.1 ns | not built yet | |
-| Clock skew | at most 0.7 ns | not built yet | |
-| Static IR drop | 1.0% top, 0.6% partition | not run yet | |
-| Current density | under 60% of the DC limit | not run yet | |
-| Hold, fast corner | 0 ns | -0.23 to -0.25 ns before the clock tree | |
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock, partition, slow corner with OCV | 8.474 ns | +0.488 ns setup slack, placed, ideal clock | `runs/partition_place.rst` | de03f9f |
+| Core clock, top, slow corner with OCV | 8.474 ns | +0.389 ns setup slack, placed with scan flops, partition abstract (estimate) | `runs/top_place.rst` | 1155760 |
+| Sustained update rate | at least 80% of 4 x LANES a cycle | 97.0% (704 cycles a chirp, LANES = 3) | bench run `test=workload` | d379db1 |
+| Starting utilization, partition | 52% | 52.14% | `runs/partition_place.rst` | de03f9f |
+| Channels between partitions | at most 30 um | 29.79 um | `runs/top_place.rst` | 3293bc0 |
+| Cells, four partitions and top | about 81,000 planned | 95,886 at synthesis | `runs/first_synthesis.rst` | fced884 |
+| Mutants caught, top | 26 of 30 and 14 of 20 | 23 of 30 and 14 of 20 (open) | `tb/pending` | d379db1 |
+| Line and branch coverage, top | 90% | passed | `signoff run --only coverage` | 302cedd |
+| Clock insertion | at most 5.1 ns | not built yet | | |
+| Clock skew | at most 0.7 ns | not built yet | | |
+| Static IR drop | 1.0% top, 0.6% partition | not run yet | | |
+| Current density | under 60% of the DC limit | not run yet | | |
+| Hold, fast corner | 0 ns | -0.23 to -0.25 ns before the clock tree | `runs/index.rst` | de03f9f |
 
 ## Layout
 
@@ -58,9 +60,8 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the model's self-test and cycle estimate, `signoff run --only
-lock,design,bench,mutants` on the top and `--only lock,design,bench` on the
-partition, both levels through placement with the partition's floorplan
-check, and the early sign-off of both placed levels. `make place-partition` and
+lock,design,bench,mutants` on both levels, both levels through placement with
+their floorplan checks, and the early sign-off of both placed levels. `make place-partition` and
 `make place-top` build the placed levels. Results go to `build/`.
 
 ## Open items
