@@ -46,6 +46,9 @@ standard cells and macros over the core.
      - not run
      - 76.1% with the partitions as macros
 
+A first trial of the partition's clock tree is recorded in
+:doc:`partition_cts_trial` (spread 0.50 ns against its 0.25 ns share).
+
 The layout pictures are ``bpa_partition_place.png`` and
 ``baeza_bpa_place.png``, and the report excerpts are the ``.txt`` files beside
 them.
