@@ -1,5 +1,5 @@
-Partition clock tree, first trial
-=================================
+Partition clock tree and global route, first trial
+================================================
 
 The placed partition was taken through the flow's stock clock-tree step with
 the project's configuration, outside ``make`` (``make -C $FLOW_HOME ... cts``
@@ -43,3 +43,22 @@ balanced against the free ones, as the flow's tree builder is known to do. The
 clock-tree script must balance the gated branches (the queue-entry gates and
 the eight macro-port gates) against the free tree. Routing, the SRAM clock pins'
 own arrivals and the derated figures were not looked at in this trial.
+
+The same trial was carried on through the flow's global route (``do-5_1_grt``,
+six threads, 2 min 50 s).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          270794         98638           36.43%             0 /  0 /  0
+   Metal3          391532        118327           30.22%             0 /  0 /  0
+   Metal4          270248         20275            7.50%             0 /  0 /  0
+   Metal5          388325         13328            3.43%             0 /  0 /  0
+   Total          1320899        250568           18.97%             0 /  0 /  0
+   [INFO FLW-0009] Clock clk slack 0.058
+
+Global routing has no overflow and uses under a fifth of the resources, and
+antenna repair took the violations from 113 to 0 in four rounds. Setup slack
+falls to +0.058 ns with the tree and global-route parasitics, close to the
+0.6 ns loss that the kit's notes give between placement and global route.
+Utilization is 54% after the tree and repairs. Detailed routing was not run.

@@ -4,7 +4,9 @@ Top placement
 The top was placed with the partition's placement-stage abstract (``make
 place-top``, four threads, about seven minutes). The excerpt below is from the
 run before scan replacement; the last row of the table is the final run, with
-every flop of the top a scan flop (2,429 ``sdfrbpq_1`` and 233 ``sdfrbpq_2``).
+every flop of the top a scan flop (2,429 ``sdfrbpq_1`` and 233 ``sdfrbpq_2``),
+which ``make place-top report-top`` repeats and draws as
+``baeza_bpa_place.png``.
 
 .. code-block:: text
 

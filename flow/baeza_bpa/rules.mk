@@ -32,3 +32,11 @@ check-top:
 
 clean-top:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/inputs.sha
+
+# runs/ picture of the placed top
+.PHONY: report-top
+report-top:
+	echo "read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def" | openroad -no_init -exit > $(TOP_WORK)/write_def.log 2>&1
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/bpa_partition/snapshot.py $(TOP_WORK)/3_place.def $(TOP_ROOT)/runs/baeza_bpa_place.png \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(TOP_PARTITION_VIEWS)/bpa_partition.lef
