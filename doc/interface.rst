@@ -454,7 +454,7 @@ released synchronously by the top.
    * - ``bc_mask``
      - in
      - LANES
-     - valid lanes
+     - valid lanes, always lanes 0 to n - 1
    * - ``bc_bin``
      - in
      - 9
@@ -466,7 +466,7 @@ released synchronously by the top.
    * - ``bc_position``
      - in
      - 24
-     - antenna position ``a``
+     - antenna position ``a``, copied with ``bc_first``
    * - ``bc_tag``
      - in
      - 16

@@ -44,3 +44,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan replacement and stitching run in the flow, after synthesis"
+
+[[extra_bench]]
+top = "bpa_partition_tb"
+files = ["tb/bpa_partition_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=11", "+test=pitch +seed=2", "+test=burst +seed=3", "+test=reset +seed=4", "+test=banks +seed=5"]

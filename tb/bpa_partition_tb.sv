@@ -9,6 +9,7 @@ module bpa_partition_tb;
   localparam int BIST_BOUND = 12000;
   localparam int DRAIN_BOUND = 40000;
   localparam int RETIRE_BOUND = 4000;
+  localparam int BANK_CHIRPS = 8;
 
   // run options
   string test_name;
@@ -103,7 +104,7 @@ module bpa_partition_tb;
     $finish;
   endtask
 
-  // pseudo-random numbers, the same sequence on every simulator
+  // pseudo-random numbers
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
 
   function automatic int unsigned random32();
@@ -258,9 +259,11 @@ module bpa_partition_tb;
     end
   endfunction
 
-  // broadcast sender, with the top's ready register and group spacing
+  // broadcast sender
+  // the top registers bc_ready and keeps four cycles between groups. cfg_*
+  // and slot_* carry noise except with a first group, which is all that
+  // the partition may rely on.
   group_t send_queue[$];
-  bit noise = 1'b1;
   bit ready_q;
   int gap;
   int chirps_ended = 0;
@@ -292,7 +295,7 @@ module bpa_partition_tb;
         bc_sample <= g.sample;
         bc_position <= g.chirp.position;
         bc_tag <= g.tag;
-        if (g.first || !noise) begin
+        if (g.first) begin
           cfg_r0 <= g.chirp.r0;
           cfg_y0 <= g.chirp.y0;
           cfg_pitch <= g.chirp.pitch;
@@ -307,14 +310,12 @@ module bpa_partition_tb;
         gap = 3;
       end else begin
         bc_valid <= 1'b0;
-        if (noise) begin
-          bc_first <= 1'(random32());
-          bc_last <= 1'(random32());
-          bc_mask <= LANES'(random32());
-          bc_bin <= BIN_W'(random32());
-          bc_position <= POSITION_W'(random32());
-          drive_noise();
-        end
+        bc_first <= 1'(random32());
+        bc_last <= 1'(random32());
+        bc_mask <= LANES'(random32());
+        bc_bin <= BIN_W'(random32());
+        bc_position <= POSITION_W'(random32());
+        drive_noise();
         if (gap != 0)
           gap = gap - 1;
       end
@@ -348,7 +349,16 @@ module bpa_partition_tb;
     end
   end
 
-  // reset, released on a clock edge as the top's synchronizer does
+  // reset, released just after a clock edge as the top's synchronizer does.
+  // the tasks below drive and sample on the falling edge, so that a thread
+  // forked on a rising edge never races it.
+  task automatic release_reset();
+    @(posedge clk);
+    #(period_ns * 0.05);
+    rst_n = 1'b1;
+    @(negedge clk);
+  endtask
+
   int retire_busy = 0;
   int excluded_slot = -1;
   int chirps_generated = 0;
@@ -357,8 +367,8 @@ module bpa_partition_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     send_queue.delete();
-    retire_req <= 1'b0;
-    ret_ready <= 1'b0;
+    retire_req = 1'b0;
+    ret_ready = 1'b0;
     retire_open = 1'b0;
     retire_busy = 0;
     excluded_slot = -1;
@@ -366,11 +376,10 @@ module bpa_partition_tb;
     chirps_ended = 0;
     chirps_done = 0;
     clear_model();
-    repeat (2) @(posedge clk);
-    bist_mode <= mode;
-    repeat (length) @(posedge clk);
-    rst_n <= 1'b1;
-    @(posedge clk);
+    repeat (2) @(negedge clk);
+    bist_mode = mode;
+    repeat (length) @(negedge clk);
+    release_reset();
   endtask
 
   // the start-up clear holds bc_ready low for its 512 cycles
@@ -378,7 +387,7 @@ module bpa_partition_tb;
     longint start;
     start = cycle;
     while (!bc_ready && cycle - start < CLEAR_CYCLES + 64)
-      @(posedge clk);
+      @(negedge clk);
     if (!bc_ready)
       fail("bc_ready not high after the start-up clear");
     else if (cycle - start < CLEAR_CYCLES)
@@ -398,7 +407,7 @@ module bpa_partition_tb;
     logic [31:0] expected;
     start = cycle;
     while (chirps_done < after_chirps && cycle - start < DRAIN_BOUND)
-      @(posedge clk);
+      @(negedge clk);
     if (chirps_done < after_chirps) begin
       fail($sformatf("retire of slot %0d: %0d of %0d chirps done", slot, chirps_done, after_chirps));
       return;
@@ -406,17 +415,17 @@ module bpa_partition_tb;
 
     retire_open = 1'b1;
     done_before = retire_done_count;
-    retire_req <= 1'b1;
-    retire_slot <= 4'(slot);
-    ret_ready <= 1'b1;
-    @(posedge clk);
-    retire_req <= 1'b0;
-    retire_slot <= 4'(random32());
+    retire_req = 1'b1;
+    retire_slot = 4'(slot);
+    ret_ready = 1'b1;
+    @(negedge clk);
+    retire_req = 1'b0;
+    retire_slot = 4'(random32());
 
     row = 0;
     start = cycle;
     while (row < ROWS && cycle - start < RETIRE_BOUND) begin
-      @(posedge clk);
+      @(negedge clk);
       if (ret_valid) begin
         expected = {16'(pixel_q[slot][row]), 16'(pixel_i[slot][row])};
         if (ret_data !== expected)
@@ -434,12 +443,12 @@ module bpa_partition_tb;
     // retire_done comes with or after the last pixel, once
     start = cycle;
     while (retire_done_count == done_before && cycle - start < 16)
-      @(posedge clk);
-    repeat (2) @(posedge clk);
+      @(negedge clk);
+    repeat (2) @(negedge clk);
     if (retire_done_count != done_before + 1)
       fail($sformatf("retire of slot %0d: %0d retire_done pulses", slot, retire_done_count - done_before));
     retire_open = 1'b0;
-    ret_ready <= 1'b0;
+    ret_ready = 1'b0;
 
     for (int r = 0; r < ROWS; r++) begin
       pixel_i[slot][r] = 0;
@@ -520,6 +529,17 @@ module bpa_partition_tb;
     return {q_part, i_part};
   endfunction
 
+  task automatic send_groups(ref group_t groups[$]);
+    longint start;
+    start = cycle;
+    while (send_queue.size() > 6 && cycle - start < DRAIN_BOUND)
+      @(negedge clk);
+    if (send_queue.size() > 6)
+      fail($sformatf("bc_ready low for %0d cycles", DRAIN_BOUND));
+    foreach (groups[n])
+      send_queue.push_back(groups[n]);
+  endtask
+
   // builds a chirp, applies it to the model and queues its groups
   task automatic queue_chirp(shape_t shape, int loud, int thin);
     chirp_t c;
@@ -564,10 +584,7 @@ module bpa_partition_tb;
     next_tag++;
 
     apply_chirp(groups);
-    while (send_queue.size() > 6)
-      @(posedge clk);
-    foreach (groups[n])
-      send_queue.push_back(groups[n]);
+    send_groups(groups);
     chirps_generated++;
 
     if (chance(60))
@@ -578,7 +595,7 @@ module bpa_partition_tb;
     longint start;
     start = cycle;
     while (chirps_done < chirps_generated && cycle - start < DRAIN_BOUND)
-      @(posedge clk);
+      @(negedge clk);
     if (chirps_done != chirps_generated)
       fail($sformatf("%0d of %0d chirps done", chirps_done, chirps_generated));
   endtask
@@ -610,7 +627,7 @@ module bpa_partition_tb;
     longint start;
     start = cycle;
     while (retire_busy != 0 && cycle - start < DRAIN_BOUND)
-      @(posedge clk);
+      @(negedge clk);
     wait_chirps();
     for (int j = 0; j < SLOTS; j++)
       retire(j, chirps_generated);
@@ -618,30 +635,118 @@ module bpa_partition_tb;
 
   // tests
   task automatic test_traffic();
-    traffic(6, NOMINAL, 10, 0, 30);
-    traffic(10, STEEP, 20, 0, 30);
-    traffic(6, NOMINAL, 50, 20, 30);
+    traffic(30, NOMINAL, 10, 0, 30);
+    traffic(120, STEEP, 20, 0, 30);
+    traffic(30, NOMINAL, 50, 20, 30);
     drain_and_retire_all();
   endtask
 
   task automatic test_pitch();
-    traffic(12, PITCHED, 60, 10, 30);
-    traffic(4, STEEP, 60, 10, 30);
+    traffic(150, PITCHED, 60, 10, 30);
+    traffic(30, STEEP, 60, 10, 30);
     drain_and_retire_all();
   endtask
 
   task automatic test_burst();
-    traffic(40, SHORT, 40, 30, 10);
-    traffic(3, NOMINAL, 40, 0, 0);
-    traffic(30, SHORT, 40, 30, 10);
+    traffic(400, SHORT, 40, 30, 10);
+    traffic(5, NOMINAL, 40, 0, 0);
+    traffic(400, SHORT, 40, 30, 10);
     drain_and_retire_all();
   endtask
 
-  // resets in mid-chirp, mid-retire and mid-BIST, each followed by checked traffic
+  // bank symmetry
+  // moving every row by one to three, with y0 lowered to match, moves each
+  // update to another bank and keeps every tag and conflict, so the chirps
+  // must complete in the same cycle. slots whose rows would cross row 0 or
+  // row 127 are left out.
+  function automatic logic [SLOTS-1:0] shift_safe(chirp_t c, int b0, int count, int shift);
+    chirp_t moved;
+    logic [SLOTS-1:0] safe;
+    logic [COLUMN_W-1:0] column;
+    int row;
+    int moved_row;
+    moved = c;
+    moved.y0 = c.y0 - COORD_W'(shift << c.pitch);
+    safe = c.active;
+    for (int j = 0; j < SLOTS; j++) begin
+      column = slot_column(c, j);
+      for (int b = b0; b < b0 + count; b++) begin
+        row = pixel_row(c, column, b);
+        moved_row = pixel_row(moved, column, b);
+        if (row < 0 ? moved_row >= 0 : moved_row != row + shift)
+          safe[j] = 1'b0;
+      end
+    end
+    return safe;
+  endfunction
+
+  task automatic test_banks();
+    chirp_t c;
+    group_t stored[$];
+    group_t groups[$];
+    group_t g;
+    int first_group[BANK_CHIRPS + 1];
+    int b0;
+    int count;
+    int group_count;
+    longint start;
+    longint length[4];
+
+    for (int n = 0; n < BANK_CHIRPS; n++) begin
+      c = make_geometry(STEEP);
+      c.pitch = 2'(random_range(0, 2));
+      c.y0 = COORD_W'(3 << c.pitch);
+      c.active = '1;
+      b0 = random_range(0, 40);
+      count = 4 * random_range(16, 24);
+      c.active = shift_safe(c, b0, count, 3);
+      group_count = (count + LANES - 1) / LANES;
+      ring_base = ring_base + COLUMN_W'(random_range(1, 3));
+      first_group[n] = stored.size();
+      for (int m = 0; m < group_count; m++) begin
+        g.first = (m == 0);
+        g.last = (m == group_count - 1);
+        g.bin = BIN_W'(b0 + LANES * m);
+        for (int k = 0; k < LANES; k++) begin
+          g.mask[k] = (LANES * m + k < count);
+          g.sample[32 * k +: 32] = make_sample(50);
+        end
+        g.tag = next_tag;
+        g.chirp = c;
+        stored.push_back(g);
+      end
+      next_tag++;
+    end
+    first_group[BANK_CHIRPS] = stored.size();
+
+    for (int shift = 0; shift < 4; shift++) begin
+      reset_and_clear();
+      start = cycle;
+      for (int n = 0; n < BANK_CHIRPS; n++) begin
+        groups.delete();
+        for (int m = first_group[n]; m < first_group[n + 1]; m++) begin
+          g = stored[m];
+          g.chirp.y0 = COORD_W'((3 - shift) << g.chirp.pitch);
+          groups.push_back(g);
+        end
+        apply_chirp(groups);
+        send_groups(groups);
+        chirps_generated++;
+      end
+      wait_chirps();
+      length[shift] = cycle - start;
+      $display("rows moved by %0d: %0d cycles", shift, length[shift]);
+      if (length[shift] != length[0])
+        fail($sformatf("rows moved by %0d: %0d cycles, %0d unmoved", shift, length[shift], length[0]));
+      drain_and_retire_all();
+    end
+  endtask
+
+  // resets in mid-chirp, mid-retire and mid-BIST
   task automatic cut_traffic(int cut);
     fork
       traffic(20, STEEP, 30, 10, 30);
-      repeat (cut) @(posedge clk);
+      repeat (cut) @(negedge clk);
     join_any
     disable fork;
   endtask
@@ -650,7 +755,7 @@ module bpa_partition_tb;
     longint start;
     start = cycle;
     while (!bist_done && cycle - start < BIST_BOUND) begin
-      @(posedge clk);
+      @(negedge clk);
       if (bc_ready)
         fail("bc_ready high in mbist mode");
     end
@@ -677,7 +782,7 @@ module bpa_partition_tb;
     wait_chirps();
     fork
       retire(random_range(0, SLOTS - 1), chirps_generated);
-      repeat (random_range(20, 120)) @(posedge clk);
+      repeat (random_range(20, 120)) @(negedge clk);
     join_any
     disable fork;
     reset_and_clear();
@@ -689,7 +794,7 @@ module bpa_partition_tb;
     run_bist(length);
     apply_reset(1'b1, RESET_CYCLES);
     cut = random_range(100, int'(length) - 100);
-    repeat (cut) @(posedge clk);
+    repeat (cut) @(negedge clk);
     if (bist_done)
       fail($sformatf("bist_done %0d cycles into a BIST run", cut));
     apply_reset(1'b1, RESET_CYCLES);
@@ -699,16 +804,16 @@ module bpa_partition_tb;
 
     // mid-BIST, then functional traffic for longer than a BIST run
     apply_reset(1'b1, RESET_CYCLES);
-    repeat (random_range(100, int'(length) - 100)) @(posedge clk);
+    repeat (random_range(100, int'(length) - 100)) @(negedge clk);
     reset_and_clear();
     traffic(8, PITCHED, 40, 0, 30);
     drain_and_retire_all();
-    repeat (int'(length)) @(posedge clk);
+    repeat (int'(length)) @(negedge clk);
 
     // mid-chirp again, from a burst of short chirps
     fork
       traffic(30, SHORT, 40, 30, 20);
-      repeat (random_range(100, 600)) @(posedge clk);
+      repeat (random_range(100, 600)) @(negedge clk);
     join_any
     disable fork;
     reset_and_clear();
@@ -759,15 +864,15 @@ module bpa_partition_tb;
     ring_base = COLUMN_W'(random_range(0, 65535));
     clear_model();
 
-    repeat (RESET_CYCLES + 4) @(posedge clk);
-    rst_n <= 1'b1;
-    @(posedge clk);
+    repeat (RESET_CYCLES + 4) @(negedge clk);
+    release_reset();
     wait_clear();
 
     case (test_name)
       "traffic": test_traffic();
       "pitch": test_pitch();
       "burst": test_burst();
+      "banks": test_banks();
       "reset": test_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
