@@ -46,8 +46,10 @@ standard cells and macros over the core.
      - not run
      - 76.1% with the partitions as macros
 
-A first trial of the partition's clock tree is recorded in
-:doc:`partition_cts_trial` (spread 0.50 ns against its 0.25 ns share).
+A first trial of the partition's clock tree and routing, made outside
+``make`` with the stock tree, is recorded in :doc:`partition_cts_trial`
+(spread 0.50 ns against its 0.25 ns share, no global-route overflow, no
+router violations, +0.17 ns after routing).
 
 The layout pictures are ``bpa_partition_place.png`` and
 ``baeza_bpa_place.png``, and the report excerpts are the ``.txt`` files beside

@@ -1,5 +1,5 @@
-Partition clock tree and global route, first trial
-================================================
+Partition clock tree and routing, first trial
+=============================================
 
 The placed partition was taken through the flow's stock clock-tree step with
 the project's configuration, outside ``make`` (``make -C $FLOW_HOME ... cts``
@@ -62,3 +62,11 @@ antenna repair took the violations from 113 to 0 in four rounds. Setup slack
 falls to +0.058 ns with the tree and global-route parasitics, close to the
 0.6 ns loss that the kit's notes give between placement and global route.
 Utilization is 54% after the tree and repairs. Detailed routing was not run.
+
+Detailed routing, fill and the final report followed (``finish``, eight
+threads, 15 minutes of routing). The router converged from 7,132 violations
+to none in its fifth iteration, and the flow's final report gives
+``worst slack max 0.17`` and ``tns max 0.00`` at 54% utilization, with the
+flow's own extraction. This database and GDS were made outside ``make`` and
+with the stock tree, so they stand for no deliverable. The project's own
+sign-off was started on them to list the misses for the next stage.
