@@ -49,7 +49,8 @@ standard cells and macros over the core.
 A first trial of the partition's clock tree and routing, made outside
 ``make`` with the stock tree, is recorded in :doc:`partition_cts_trial`
 (spread 0.50 ns against its 0.25 ns share, no global-route overflow, no
-router violations, +0.17 ns after routing).
+router violations, +0.17 ns after routing), and the sign-off run on that trial
+layout in :doc:`partition_signoff_trial` (structure, electrical and hold misses).
 
 The layout pictures are ``bpa_partition_place.png`` and
 ``baeza_bpa_place.png``, and the report excerpts are the ``.txt`` files beside
