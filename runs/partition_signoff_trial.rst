@@ -15,9 +15,10 @@ is a result of the project's flow.
      - Miss
    * - lock, design, size, equiv, placement, crossings, antenna, bench,
        parasitics, corners, grid, coverage, macros, exceptions, constrained,
-       clocks, sdc, power, gatesim, rtl, lvs, ir, routing
+       clocks, sdc, power, gatesim, rtl, lvs, ir, routing, drc
      - pass
-     -
+     - drc took 27 minutes; the SRAMs are black boxes to it and density was
+       not checked
    * - mutants
      - open
      - 25 of 30 in the all draw (``tb/pending``)
@@ -35,9 +36,10 @@ is a result of the project's flow.
      - fail
      - hold into the SRAMs' ``B_DIN`` at every corner, worst -0.071 ns at the
        fast corner (11 of 12,512 endpoints); setup passes
-   * - drc
-     - not finished when this record was written
-     -
+   * - record
+     - fail
+     - ``runs/signoff.csv`` does not exist yet, since no run of the project's
+       flow has been recorded
 
 .. code-block:: text
 
@@ -46,6 +48,8 @@ is a result of the project's flow.
    FAIL  slack        54 of 63 items passed, 200 s
    PASS  lvs          10 of 10 items passed, 489 s
    PASS  ir           2 of 2 items passed, 660 s
+   PASS  drc          3 of 3 items passed, 1609 s
+   SIGNOFF FAIL bpa_partition (not signed off): 24 passed; failed: structure, slack, electrical, record; open: mutants
 
 The fixes follow from the causes: a clock-tree cluster size of at most 8,
 delay cells on the SRAM data inputs sized from their Liberty, one register of
