@@ -38,7 +38,7 @@ set_output_delay {*}$outside -max $budget $retired
 set_output_delay {*}$outside -min 0.0 $retired
 
 # test
-set test [get_ports {test_mode scan_en scan_in* bist_mode}]
+set test [get_ports {scan_en scan_in* bist_mode}]
 set_input_delay {*}$outside -max $budget $test
 set_input_delay {*}$outside -min $hold_budget $test
 set test_results [get_ports {scan_out* bist_done bist_fail}]

@@ -20,7 +20,6 @@ set_timing_derate -late -net_delay 1.05
 switch $mode {
   func {
     # functional mode holds every test control low
-    set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports bist_mode]
     # the flow times scan_en, so that shift paths get hold repair
     if {![info exists ::env(SCAN_EN_FREE)]} {
@@ -28,14 +27,12 @@ switch $mode {
     }
   }
   shift {
-    # scan shift bypasses the reset synchronizers and opens every clock gate
-    set_case_analysis 1 [get_ports test_mode]
+    # scan shift opens every clock gate
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 0 [get_ports bist_mode]
   }
   mbist {
     # memory BIST runs the March C- controllers at the functional clock
-    set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports bist_mode]
   }

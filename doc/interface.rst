@@ -467,10 +467,6 @@ released synchronously by the top.
      - in
      - 24
      - antenna position ``a``, copied with ``bc_first``
-   * - ``bc_tag``
-     - in
-     - 16
-     - chirp tag
    * - ``cfg_r0``, ``cfg_y0``
      - in
      - 12
@@ -524,10 +520,10 @@ released synchronously by the top.
      - out
      - 32
      - pixel, I in 15:0, Q in 31:16
-   * - ``test_mode``, ``scan_en``
+   * - ``scan_en``
      - in
      - 1
-     - test controls
+     - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 2

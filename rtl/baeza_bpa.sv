@@ -263,7 +263,6 @@ module baeza_bpa
   logic                  snap_leave;
   logic [5:0]            snap_leave_slot;
   logic [POSITION_W-1:0] snap_position;
-  logic [TAG_W-1:0]      snap_tag;
 
   logic [PARTITIONS-1:0]                  bc_valid;
   logic [PARTITIONS-1:0]                  bc_ready;
@@ -273,7 +272,6 @@ module baeza_bpa
   logic [PARTITIONS-1:0][BIN_W-1:0]       bc_bin;
   logic [PARTITIONS-1:0][32*LANES-1:0]    bc_sample;
   logic [PARTITIONS-1:0][POSITION_W-1:0]  bc_position;
-  logic [PARTITIONS-1:0][TAG_W-1:0]       bc_tag;
   logic [PARTITIONS-1:0][COORD_W-1:0]     cfg_r0;
   logic [PARTITIONS-1:0][COORD_W-1:0]     cfg_y0;
   logic [PARTITIONS-1:0][1:0]             cfg_pitch;
@@ -301,7 +299,6 @@ module baeza_bpa
     .snap_leave     (snap_leave),
     .snap_leave_slot(snap_leave_slot),
     .snap_position  (snap_position),
-    .snap_tag       (snap_tag),
     .clear_done     (clear_done),
     .last_sent      (last_sent),
     .bc_valid       (bc_valid),
@@ -312,7 +309,6 @@ module baeza_bpa
     .bc_bin         (bc_bin),
     .bc_sample      (bc_sample),
     .bc_position    (bc_position),
-    .bc_tag         (bc_tag),
     .cfg_r0         (cfg_r0),
     .cfg_y0         (cfg_y0),
     .cfg_pitch      (cfg_pitch),
@@ -359,7 +355,6 @@ module baeza_bpa
     .snap_leave      (snap_leave),
     .snap_leave_slot (snap_leave_slot),
     .snap_position   (snap_position),
-    .snap_tag        (snap_tag),
     .chirp_done      (chirp_done),
     .retire_start    (retire_start),
     .retire_ring_slot(retire_ring_slot),
@@ -437,7 +432,6 @@ module baeza_bpa
     .bc_bin       (bc_bin[0]),
     .bc_sample    (bc_sample[0]),
     .bc_position  (bc_position[0]),
-    .bc_tag       (bc_tag[0]),
     .cfg_r0       (cfg_r0[0]),
     .cfg_y0       (cfg_y0[0]),
     .cfg_pitch    (cfg_pitch[0]),
@@ -453,7 +447,6 @@ module baeza_bpa
     .ret_ready    (ret_ready[0]),
     .ret_last     (ret_last[0]),
     .ret_data     (ret_data[0]),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[1:0]),
     .scan_out     (scan_out[1:0]),
@@ -473,7 +466,6 @@ module baeza_bpa
     .bc_bin       (bc_bin[1]),
     .bc_sample    (bc_sample[1]),
     .bc_position  (bc_position[1]),
-    .bc_tag       (bc_tag[1]),
     .cfg_r0       (cfg_r0[1]),
     .cfg_y0       (cfg_y0[1]),
     .cfg_pitch    (cfg_pitch[1]),
@@ -489,7 +481,6 @@ module baeza_bpa
     .ret_ready    (ret_ready[1]),
     .ret_last     (ret_last[1]),
     .ret_data     (ret_data[1]),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3:2]),
     .scan_out     (scan_out[3:2]),
@@ -509,7 +500,6 @@ module baeza_bpa
     .bc_bin       (bc_bin[2]),
     .bc_sample    (bc_sample[2]),
     .bc_position  (bc_position[2]),
-    .bc_tag       (bc_tag[2]),
     .cfg_r0       (cfg_r0[2]),
     .cfg_y0       (cfg_y0[2]),
     .cfg_pitch    (cfg_pitch[2]),
@@ -525,7 +515,6 @@ module baeza_bpa
     .ret_ready    (ret_ready[2]),
     .ret_last     (ret_last[2]),
     .ret_data     (ret_data[2]),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[5:4]),
     .scan_out     (scan_out[5:4]),
@@ -545,7 +534,6 @@ module baeza_bpa
     .bc_bin       (bc_bin[3]),
     .bc_sample    (bc_sample[3]),
     .bc_position  (bc_position[3]),
-    .bc_tag       (bc_tag[3]),
     .cfg_r0       (cfg_r0[3]),
     .cfg_y0       (cfg_y0[3]),
     .cfg_pitch    (cfg_pitch[3]),
@@ -561,7 +549,6 @@ module baeza_bpa
     .ret_ready    (ret_ready[3]),
     .ret_last     (ret_last[3]),
     .ret_data     (ret_data[3]),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:6]),
     .scan_out     (scan_out[7:6]),

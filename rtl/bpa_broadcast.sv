@@ -24,7 +24,6 @@ module bpa_broadcast
   input  logic                  snap_leave,
   input  logic [5:0]            snap_leave_slot,
   input  logic [POSITION_W-1:0] snap_position,
-  input  logic [TAG_W-1:0]      snap_tag,
 
   // sequencer
   output logic        clear_done,
@@ -39,7 +38,6 @@ module bpa_broadcast
   output logic [PARTITIONS-1:0][BIN_W-1:0]       bc_bin,
   output logic [PARTITIONS-1:0][32*LANES-1:0]    bc_sample,
   output logic [PARTITIONS-1:0][POSITION_W-1:0]  bc_position,
-  output logic [PARTITIONS-1:0][TAG_W-1:0]       bc_tag,
   output logic [PARTITIONS-1:0][COORD_W-1:0]     cfg_r0,
   output logic [PARTITIONS-1:0][COORD_W-1:0]     cfg_y0,
   output logic [PARTITIONS-1:0][1:0]             cfg_pitch,
@@ -163,7 +161,6 @@ module bpa_broadcast
   logic [BIN_W-1:0] bin_q;
   logic [32*LANES-1:0] sample_q;
   logic [POSITION_W-1:0] position_q;
-  logic [TAG_W-1:0] tag_q;
   logic [COORD_W-1:0] r0_q;
   logic [COORD_W-1:0] y0_q;
   logic [1:0] pitch_q;
@@ -188,7 +185,6 @@ module bpa_broadcast
     bin_q <= group_bin;
     sample_q <= group_sample;
     position_q <= snap_position;
-    tag_q <= snap_tag;
     r0_q <= snap_r0;
     y0_q <= snap_y0;
     pitch_q <= snap_pitch;
@@ -217,7 +213,6 @@ module bpa_broadcast
     assign bc_bin[p] = bin_q;
     assign bc_sample[p] = sample_q;
     assign bc_position[p] = position_q;
-    assign bc_tag[p] = tag_q;
     assign cfg_r0[p] = r0_q;
     assign cfg_y0[p] = y0_q;
     assign cfg_pitch[p] = pitch_q;

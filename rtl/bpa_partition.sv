@@ -13,7 +13,6 @@ module bpa_partition
   input  logic [BIN_W-1:0]      bc_bin,
   input  logic [32*LANES-1:0]   bc_sample,
   input  logic [POSITION_W-1:0] bc_position,
-  input  logic [TAG_W-1:0]      bc_tag,
 
   // configuration
   input  logic [COORD_W-1:0]    cfg_r0,
@@ -37,7 +36,6 @@ module bpa_partition
   output logic [DATA_W-1:0]     ret_data,
 
   // test
-  input  logic                  test_mode,
   input  logic                  scan_en,
   input  logic [1:0]            scan_in,
   output logic [1:0]            scan_out,
@@ -84,7 +82,6 @@ module bpa_partition
     .bc_bin         (bc_bin),
     .bc_sample      (bc_sample),
     .bc_position    (bc_position),
-    .bc_tag         (bc_tag),
     .cfg_r0         (cfg_r0),
     .cfg_y0         (cfg_y0),
     .cfg_pitch      (cfg_pitch),

@@ -14,7 +14,6 @@ module bpa_scatter_front
   input  logic [BIN_W-1:0]             bc_bin,
   input  logic [32*LANES-1:0]          bc_sample,
   input  logic [POSITION_W-1:0]        bc_position,
-  input  logic [TAG_W-1:0]             bc_tag,
 
   // configuration and slot state
   input  logic [COORD_W-1:0]           cfg_r0,
@@ -41,11 +40,6 @@ module bpa_scatter_front
 );
 
   localparam int ROOT_LATENCY = isqrt_latency(33);
-
-  // the chirp tag is not needed behind the boundary
-  logic unused_tag;
-
-  assign unused_tag = ^bc_tag;
 
   logic advance;
 

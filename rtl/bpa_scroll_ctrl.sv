@@ -37,7 +37,6 @@ module bpa_scroll_ctrl
   output logic                  snap_leave,
   output logic [5:0]            snap_leave_slot,
   output logic [POSITION_W-1:0] snap_position,
-  output logic [TAG_W-1:0]      snap_tag,
 
   // partitions and output side
   input  logic [PARTITIONS-1:0] chirp_done,
@@ -128,7 +127,6 @@ module bpa_scroll_ctrl
       snap_base <= base + COLUMN_W'(take);
       snap_leave_slot <= base[5:0];
       snap_position <= chirp_position;
-      snap_tag <= chirp_tag;
     end
   end
 

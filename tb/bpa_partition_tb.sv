@@ -27,7 +27,6 @@ module bpa_partition_tb;
   logic [BIN_W-1:0]      bc_bin;
   logic [32*LANES-1:0]   bc_sample;
   logic [POSITION_W-1:0] bc_position;
-  logic [TAG_W-1:0]      bc_tag;
   logic [COORD_W-1:0]    cfg_r0;
   logic [COORD_W-1:0]    cfg_y0;
   logic [1:0]            cfg_pitch;
@@ -43,7 +42,6 @@ module bpa_partition_tb;
   logic                  ret_ready;
   wire                   ret_last;
   wire [DATA_W-1:0]      ret_data;
-  logic                  test_mode;
   logic                  scan_en;
   logic [1:0]            scan_in;
   wire [1:0]             scan_out;
@@ -62,7 +60,6 @@ module bpa_partition_tb;
     .bc_bin       (bc_bin),
     .bc_sample    (bc_sample),
     .bc_position  (bc_position),
-    .bc_tag       (bc_tag),
     .cfg_r0       (cfg_r0),
     .cfg_y0       (cfg_y0),
     .cfg_pitch    (cfg_pitch),
@@ -78,7 +75,6 @@ module bpa_partition_tb;
     .ret_ready    (ret_ready),
     .ret_last     (ret_last),
     .ret_data     (ret_data),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in),
     .scan_out     (scan_out),
@@ -294,7 +290,6 @@ module bpa_partition_tb;
         bc_bin <= g.bin;
         bc_sample <= g.sample;
         bc_position <= g.chirp.position;
-        bc_tag <= g.tag;
         if (g.first) begin
           cfg_r0 <= g.chirp.r0;
           cfg_y0 <= g.chirp.y0;
@@ -847,7 +842,6 @@ module bpa_partition_tb;
     retire_req = 1'b0;
     retire_slot = '0;
     ret_ready = 1'b0;
-    test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     bist_mode = 1'b0;
