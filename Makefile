@@ -28,8 +28,41 @@ place-top:
 	@exit 1
 endif
 
+# own sign-off scripts
+-include scripts/sim_checks.mk
+-include scripts/phys_checks.mk
+
 clean:
 	rm -rf $(BUILD)
+
+# Full sign-off: both levels to GDS, signoff on each level in every mode,
+# then the project's own checks. Every step runs even after a failure, and
+# the summary fails if any step failed. RECORD=1 renews runs/signoff.csv.
+SIGNOFF_OUT = build/signoff
+SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
+SIGNOFF_FLAGS = $(if $(RECORD),--record)
+OWN_CHECKS = check-scan check-xprop check-flat-timing check-clock-tree check-final-floorplan check-trunk check-current-density
+
+define signoff_step
+	@mkdir -p $(SIGNOFF_STATUS)
+	@{ $(2); } > $(SIGNOFF_STATUS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$(1).rc; \
+	  printf '%-24s exit %s  %s\n' $(1) "$$(cat $(SIGNOFF_STATUS)/$(1).rc)" "$$(grep -h '^SIGNOFF\|^CHECK' $(SIGNOFF_STATUS)/$(1).log | tail -n 1)"
+endef
+
+.PHONY: signoff signoff-levels signoff-own signoff-summary
+signoff: signoff-levels signoff-own signoff-summary
+
+signoff-levels: gds-partition abstract-partition gds-top
+	@rm -rf $(SIGNOFF_STATUS)
+	$(call signoff_step,bpa_partition,signoff run signoff/bpa_partition.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpa_partition)
+	$(call signoff_step,baeza_bpa,signoff run signoff/baeza_bpa.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/baeza_bpa)
+
+signoff-own: signoff-levels
+	$(foreach check,$(OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check))
+	)
+
+signoff-summary: signoff-own
+	@cat $(SIGNOFF_STATUS)/*.rc | grep -qv '^0$$' && { echo "sign-off: some steps failed (see $(SIGNOFF_STATUS))"; exit 1; } || echo "sign-off: every step passed"
 
 # continuous integration: models, bench, mutants, the partition through
 # placement and the early sign-off of every level
@@ -42,8 +75,8 @@ ci: ci-verify ci-flow
 ci-verify:
 	python3 model/test_bpa_model.py
 	python3 model/cycle_estimate.py --lanes $(LANES) --sqrt-depth 13
-	signoff run signoff/baeza_bpa.toml --only lock,design,bench,mutants --out $(CI)/baeza_bpa
-	signoff run signoff/bpa_partition.toml --only lock,design,bench,mutants --out $(CI)/bpa_partition
+	signoff run signoff/baeza_bpa.toml --only lock,design,bench,coverage,mutants --out $(CI)/baeza_bpa
+	signoff run signoff/bpa_partition.toml --only lock,design,bench,coverage,mutants --out $(CI)/bpa_partition
 
 ci-flow: place-partition place-top
 	signoff run signoff/bpa_partition.toml --early $(PARTITION_RESULTS)/3_place.odb --out $(CI)/bpa_partition.early
