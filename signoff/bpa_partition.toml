@@ -48,4 +48,4 @@ reason = "scan replacement and stitching run in the flow, after synthesis"
 [[extra_bench]]
 top = "bpa_partition_tb"
 files = ["tb/bpa_partition_tb.sv"]
-plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=11", "+test=pitch +seed=2", "+test=burst +seed=3", "+test=reset +seed=4", "+test=banks +seed=5"]
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=11", "+test=pitch +seed=2", "+test=burst +seed=3", "+test=reset +seed=4", "+test=banks +seed=5", "+test=banks +seed=14"]

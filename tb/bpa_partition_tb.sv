@@ -10,6 +10,7 @@ module bpa_partition_tb;
   localparam int DRAIN_BOUND = 40000;
   localparam int RETIRE_BOUND = 4000;
   localparam int BANK_CHIRPS = 8;
+  localparam int BANK_ROUNDS = 10;
 
   // run options
   string test_name;
@@ -148,7 +149,7 @@ module bpa_partition_tb;
     logic [LANES-1:0]      mask;
     logic [BIN_W-1:0]      bin;
     logic [32*LANES-1:0]   sample;
-    logic [TAG_W-1:0]      tag;
+    int                    pause;
     chirp_t                chirp;
   } group_t;
 
@@ -302,7 +303,7 @@ module bpa_partition_tb;
         end
         if (g.last)
           chirps_ended++;
-        gap = 3;
+        gap = 3 + g.pause;
       end else begin
         bc_valid <= 1'b0;
         bc_first <= 1'(random32());
@@ -321,6 +322,22 @@ module bpa_partition_tb;
   // port monitors
   bit retire_open = 1'b0;
   int retire_done_count = 0;
+
+  // cycles of every chirp_done and bc_ready change while a timeline is kept
+  bit timeline_on = 1'b0;
+  longint timeline_start;
+  longint timeline[$];
+  logic ready_seen;
+
+  always @(posedge clk) begin
+    if (timeline_on && rst_n) begin
+      if (chirp_done)
+        timeline.push_back(2 * (cycle - timeline_start));
+      if (bc_ready !== ready_seen)
+        timeline.push_back(2 * (cycle - timeline_start) + 1);
+    end
+    ready_seen = bc_ready;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -455,7 +472,6 @@ module bpa_partition_tb;
   typedef enum {NOMINAL, STEEP, PITCHED, SHORT} shape_t;
 
   logic [COLUMN_W-1:0] ring_base;
-  logic [TAG_W-1:0] next_tag = '0;
 
   function automatic chirp_t make_geometry(shape_t shape);
     chirp_t c;
@@ -572,11 +588,10 @@ module bpa_partition_tb;
       end
       if (chance(thin))
         g.mask = thin_mask(g.mask);
-      g.tag = next_tag;
+      g.pause = 0;
       g.chirp = c;
       groups.push_back(g);
     end
-    next_tag++;
 
     apply_chirp(groups);
     send_groups(groups);
@@ -651,9 +666,10 @@ module bpa_partition_tb;
 
   // bank symmetry
   // moving every row by one to three, with y0 lowered to match, moves each
-  // update to another bank and keeps every tag and conflict, so the chirps
-  // must complete in the same cycle. slots whose rows would cross row 0 or
-  // row 127 are left out.
+  // update to another bank and keeps every tag and conflict, so bc_ready and
+  // chirp_done must follow the same cycles. the whole timeline is compared,
+  // because another grant order in one bank often leaves the end unchanged.
+  // slots whose rows would cross row 0 or row 127 are left out.
   function automatic logic [SLOTS-1:0] shift_safe(chirp_t c, int b0, int count, int shift);
     chirp_t moved;
     logic [SLOTS-1:0] safe;
@@ -684,56 +700,71 @@ module bpa_partition_tb;
     int b0;
     int count;
     int group_count;
-    longint start;
-    longint length[4];
+    longint length;
+    longint unmoved[$];
+    bit differ;
 
-    for (int n = 0; n < BANK_CHIRPS; n++) begin
-      c = make_geometry(STEEP);
-      c.pitch = 2'(random_range(0, 2));
-      c.y0 = COORD_W'(3 << c.pitch);
-      c.active = '1;
-      b0 = random_range(0, 40);
-      count = 4 * random_range(16, 24);
-      c.active = shift_safe(c, b0, count, 3);
-      group_count = (count + LANES - 1) / LANES;
-      ring_base = ring_base + COLUMN_W'(random_range(1, 3));
-      first_group[n] = stored.size();
-      for (int m = 0; m < group_count; m++) begin
-        g.first = (m == 0);
-        g.last = (m == group_count - 1);
-        g.bin = BIN_W'(b0 + LANES * m);
-        for (int k = 0; k < LANES; k++) begin
-          g.mask[k] = (LANES * m + k < count);
-          g.sample[32 * k +: 32] = make_sample(50);
-        end
-        g.tag = next_tag;
-        g.chirp = c;
-        stored.push_back(g);
-      end
-      next_tag++;
-    end
-    first_group[BANK_CHIRPS] = stored.size();
-
-    for (int shift = 0; shift < 4; shift++) begin
-      reset_and_clear();
-      start = cycle;
+    for (int round = 0; round < BANK_ROUNDS; round++) begin
+      stored.delete();
       for (int n = 0; n < BANK_CHIRPS; n++) begin
-        groups.delete();
-        for (int m = first_group[n]; m < first_group[n + 1]; m++) begin
-          g = stored[m];
-          g.chirp.y0 = COORD_W'((3 - shift) << g.chirp.pitch);
-          groups.push_back(g);
+        c = make_geometry(STEEP);
+        c.pitch = 2'(random_range(0, 2));
+        c.y0 = COORD_W'(3 << c.pitch);
+        c.active = '1;
+        b0 = random_range(0, 40);
+        count = 4 * random_range(16, 24);
+        c.active = shift_safe(c, b0, count, 3);
+        group_count = (count + LANES - 1) / LANES;
+        ring_base = ring_base + COLUMN_W'(random_range(1, 3));
+        first_group[n] = stored.size();
+        for (int m = 0; m < group_count; m++) begin
+          g.first = (m == 0);
+          g.last = (m == group_count - 1);
+          g.bin = BIN_W'(b0 + LANES * m);
+          for (int k = 0; k < LANES; k++) begin
+            g.mask[k] = (LANES * m + k < count);
+            g.sample[32 * k +: 32] = make_sample(50);
+          end
+          // idle gaps let the banks fall quiet between bursts
+          g.pause = chance(25) ? random_range(1, 40) : 0;
+          g.chirp = c;
+          stored.push_back(g);
         end
-        apply_chirp(groups);
-        send_groups(groups);
-        chirps_generated++;
       end
-      wait_chirps();
-      length[shift] = cycle - start;
-      $display("rows moved by %0d: %0d cycles", shift, length[shift]);
-      if (length[shift] != length[0])
-        fail($sformatf("rows moved by %0d: %0d cycles, %0d unmoved", shift, length[shift], length[0]));
-      drain_and_retire_all();
+      first_group[BANK_CHIRPS] = stored.size();
+
+      for (int shift = 0; shift < 4; shift++) begin
+        reset_and_clear();
+        timeline.delete();
+        timeline_start = cycle;
+        timeline_on = 1'b1;
+        for (int n = 0; n < BANK_CHIRPS; n++) begin
+          groups.delete();
+          for (int m = first_group[n]; m < first_group[n + 1]; m++) begin
+            g = stored[m];
+            g.chirp.y0 = COORD_W'((3 - shift) << g.chirp.pitch);
+            groups.push_back(g);
+          end
+          apply_chirp(groups);
+          send_groups(groups);
+          chirps_generated++;
+        end
+        wait_chirps();
+        timeline_on = 1'b0;
+        if (shift == 0) begin
+          length = cycle - timeline_start;
+          unmoved = timeline;
+        end else begin
+          differ = (timeline.size() != unmoved.size());
+          for (int i = 0; i < unmoved.size() && i < timeline.size() && !differ; i++)
+            differ = (timeline[i] != unmoved[i]);
+          if (differ)
+            fail($sformatf("round %0d, rows moved by %0d: chirp_done and bc_ready follow another timeline, ending at cycle %0d, %0d unmoved",
+                           round, shift, cycle - timeline_start, length));
+        end
+        drain_and_retire_all();
+      end
+      $display("round %0d: %0d cycles and %0d port events in each of four bank placements", round, length, unmoved.size());
     end
   endtask
 
@@ -832,7 +863,6 @@ module bpa_partition_tb;
     bc_bin = '0;
     bc_sample = '0;
     bc_position = '0;
-    bc_tag = '0;
     cfg_r0 = '0;
     cfg_y0 = '0;
     cfg_pitch = '0;
