@@ -4,9 +4,15 @@ source /opt/signoff/sdc.tcl
 
 # boundary electricals
 set outputs [all_outputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.02 $outputs
 set_max_fanout 8 [current_design]
+
+# The timing views leave the clock port undriven, because write_timing_model
+# would add the driver's delay to every arc that the top then sees.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
 
 # Every data port is registered on both sides of the boundary, so the top and
 # the partition share the period. The outside gets 40% each way, enough for a
@@ -17,7 +23,7 @@ set budget [expr {0.40 * $clk_period}]
 set hold_budget [expr {0.01 * $clk_period}]
 
 # broadcast
-set broadcast [get_ports {bc_valid bc_first bc_last bc_mask* bc_bin* bc_sample* bc_position* bc_tag*}]
+set broadcast [get_ports {bc_valid bc_first bc_last bc_mask* bc_bin* bc_sample* bc_position*}]
 set_input_delay {*}$outside -max $budget $broadcast
 set_input_delay {*}$outside -min $hold_budget $broadcast
 set_output_delay {*}$outside -max $budget [get_ports bc_ready]

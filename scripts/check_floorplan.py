@@ -265,6 +265,11 @@ def source_of(net):
         master = inst.getMaster().getName()
         if master.startswith("sg13g2_sdf"):
             return ("flop", inst)
+        if master.startswith("sg13g2_and2"):
+            enable = inst.findITerm("B").getNet()
+            if enable is not None and enable.getName() == "scan_en":
+                net = inst.findITerm("A").getNet()
+                continue
         if not re.match(r"sg13g2_(buf|inv|dlygate)", master):
             return ("cell", inst)
         net = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()][0].getNet()

@@ -20,6 +20,11 @@ TOP_ROUTING_LAYER = "TopMetal1"
 TAP_LAYER = "TopMetal2"
 TAP_TOLERANCE_UM = 0.01
 
+SCAN_CHAINS = 10
+PARTITION_CHAINS = 2
+LOCKUP = "sg13g2_dllrq_1"
+SYNC_FIRST_STAGE = re.compile(r"stage1")
+
 # north row west to east, then south row
 PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
 
@@ -162,6 +167,107 @@ def check_taps(block, config):
                      f"on the {edge} edge")
 
 
+def driver(net):
+    """The port or cell that drives net, through buffers and inverters, with the pin it drives from."""
+    for _ in range(64):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return ("port", bterm.getName(), None)
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        gated = master.startswith("sg13g2_and2") and inst.findITerm("B").getNet() is not None \
+            and inst.findITerm("B").getNet().getName() == "scan_en"
+        if not gated and not re.match(r"sg13g2_(buf|inv|dlygate)", master):
+            return ("cell", inst, drivers[0].getMTerm().getName())
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+def clock_of(inst, pin):
+    source = driver(inst.findITerm(pin).getNet())
+    return source[1] if source and source[0] == "port" else None
+
+
+def check_own_chain(block, chain, seen):
+    """Walks chain 8 or 9 back from its scan_out port, over flops and lockup latches."""
+    source = driver(block.findBTerm(f"scan_out[{chain}]").getNet())
+    cells = []
+    while source is not None and source[0] == "cell":
+        inst = source[1]
+        master = inst.getMaster().getName()
+        if inst.getName() in seen:
+            fail(f"chain {chain} meets {inst.getName()} twice")
+            return
+        seen.add(inst.getName())
+        if master.startswith("sg13g2_sdf"):
+            cells.append((inst, clock_of(inst, "CLK"), "flop"))
+            source = driver(inst.findITerm("SCD").getNet())
+        elif master == LOCKUP:
+            cells.append((inst, clock_of(inst, "GATE_N"), "latch"))
+            source = driver(inst.findITerm("D").getNet())
+        else:
+            break
+    if source is None or source[:2] != ("port", f"scan_in[{chain}]"):
+        fail(f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
+        return
+    cells.reverse()
+    latches = sum(1 for cell in cells if cell[2] == "latch")
+    note(f"chain {chain}: {len(cells) - latches} flops and {latches} lockup latches")
+    if any(clock not in ("clk", "reg_clk") for _, clock, _ in cells):
+        fail(f"chain {chain} holds a cell clocked by neither clk nor reg_clk")
+        return
+
+    # a domain change only behind a latch of the earlier domain
+    for index in range(1, len(cells)):
+        (before, before_clock, before_kind), (after, after_clock, after_kind) = cells[index - 1], cells[index]
+        if after_kind == "flop" and before_clock != after_clock and before_kind != "latch":
+            fail(f"chain {chain} passes from {before_clock} to {after_clock} at {after.getName()} without a lockup latch")
+        if after_kind == "latch" and after_clock != before_clock:
+            fail(f"lockup latch {after.getName()} is not clocked by the domain before it")
+    exposed = [cells[-1]] + [cells[index - 1] for index in range(1, len(cells)) if cells[index][2] == "latch"]
+    for inst, _, kind in exposed:
+        if kind == "flop" and SYNC_FIRST_STAGE.search(inst.getName()):
+            fail(f"chain {chain} ends on or leaves through the synchronizer stage {inst.getName()}")
+
+
+def check_scan(block):
+    seen = set()
+    for chain in range(SCAN_CHAINS):
+        port_out = block.findBTerm(f"scan_out[{chain}]")
+        if port_out is None or port_out.getNet() is None:
+            fail(f"chain {chain} has no scan_out port")
+            continue
+        if chain >= len(PARTITIONS) * PARTITION_CHAINS:
+            check_own_chain(block, chain, seen)
+            continue
+        name = PARTITIONS[chain // PARTITION_CHAINS]
+        inner = chain % PARTITION_CHAINS
+        source = driver(port_out.getNet())
+        if source is None or source[0] != "cell" or source[1].getName() != name or source[2] != f"scan_out[{inner}]":
+            fail(f"scan_out[{chain}] is not driven by {name}/scan_out[{inner}]")
+            continue
+        if driver(source[1].findITerm(f"scan_in[{inner}]").getNet()) != ("port", f"scan_in[{chain}]", None):
+            fail(f"{name}/scan_in[{inner}] is not driven by scan_in[{chain}]")
+        else:
+            note(f"chain {chain}: through {name} chain {inner}")
+    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
+    plain_flops = [inst.getName() for inst in block.getInsts() if re.match(r"sg13g2_df", inst.getMaster().getName())]
+    if plain_flops:
+        fail(f"{len(plain_flops)} flops are not scan flops, e.g. {plain_flops[0]}")
+    missing = [inst.getName() for inst in scan_flops if inst.getName() not in seen]
+    if missing:
+        fail(f"{len(missing)} scan flops are on no chain, e.g. {missing[0]}")
+    for inst in scan_flops:
+        if driver(inst.findITerm("SCE").getNet()) != ("port", "scan_en", None):
+            fail(f"{inst.getName()} does not take scan_en")
+            break
+
+
 def main():
     args, block = arguments("baeza_bpa")
     config = settings(args.config)
@@ -172,6 +278,7 @@ def main():
         check_pins(block, *placed, config)
     check_taps(block, config)
     check_supply_pins(block)
+    check_scan(block)
     check_layers(config, TOP_ROUTING_LAYER)
     finish()
 

@@ -37,6 +37,8 @@ def kind_of(cell, pins):
         return "buffer"
     if re.match(r"sg13g2_inv_", cell):
         return "inverter"
+    if re.match(r"sg13g2_and2_", cell):
+        return "and"
     return "other"
 
 
@@ -90,6 +92,9 @@ class Tracer:
                 elif kind == "block" and SCAN_IN.match(pin):
                     found.append(("block", (instance, int(SCAN_IN.match(pin).group(1))), invert, latches))
                 elif kind == "buffer" and pin == "A" and "X" in instance.nets:
+                    stack.append((instance.nets["X"], invert, latches))
+                elif kind == "and" and pin == "A" and instance.nets.get("B") == "scan_en" and "X" in instance.nets:
+                    # scan_out gated by the shift enable
                     stack.append((instance.nets["X"], invert, latches))
                 elif kind == "inverter" and pin == "A" and "Y" in instance.nets:
                     stack.append((instance.nets["Y"], invert ^ 1, latches))

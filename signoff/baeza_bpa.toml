@@ -40,3 +40,16 @@ lib = { slow = "$partition/bpa_partition_slow.lib", typical = "$partition/bpa_pa
 mode = "func"
 sources.VDD = [["TopMetal2", 761.76, 2974.98], ["TopMetal2", 2285.28, 2974.98], ["TopMetal2", 3808.80, 2974.98], ["TopMetal2", 1523.52, 15.00], ["TopMetal2", 3047.04, 15.00]]
 sources.VSS = [["TopMetal2", 861.76, 2974.98], ["TopMetal2", 2385.28, 2974.98], ["TopMetal2", 3908.80, 2974.98], ["TopMetal2", 1623.52, 15.00], ["TopMetal2", 3147.04, 15.00]]
+
+# chains 8 and 9 are stitched on the placed database, from the RTL's scan ports
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and stitching run in the flow, after synthesis"
+
+# chain 9 passes from clk to reg_clk and back
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of chain 9, each holding the earlier domain's bit for half a shift cycle"

@@ -1,13 +1,12 @@
-# clk trunk from the southwest corner and a balanced H to the four partitions,
-# built ahead of the tree that serves the spine's own sinks
 source $::env(FLOW_DIR)/outline.tcl
 
 set block [ord::get_db_block]
 set ::trunk_buffer [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]
 set root [[$block findBTerm clk] getNet]
+set ::trunk_insts {}
 set ::trunk_nets {}
 
-# buffers at the given points, each driving the next, from a driving net
+# buffers at the given points in um, each driving the next
 proc chain {from name points} {
   set block [ord::get_db_block]
   set net $from
@@ -20,13 +19,14 @@ proc chain {from name points} {
     [$inst findITerm A] connect $net
     set net [odb::dbNet_create $block ${name}_$index]
     [$inst findITerm X] connect $net
+    lappend ::trunk_insts $inst
     lappend ::trunk_nets $net
     incr index
   }
   return $net
 }
 
-# evenly spaced points from one corner of a path to the next, excluding the start
+# points spaced evenly along a path of straight legs, the start excluded
 proc path {corners} {
   set points {}
   lassign [lindex $corners 0] x0 y0
@@ -41,6 +41,7 @@ proc path {corners} {
   }
   return $points
 }
+
 # split the sinks before the root net is rewired
 set partition_pins {}
 set own_sinks {}
@@ -52,45 +53,102 @@ foreach iterm [$root getITerms] {
   }
   $iterm disconnect
 }
+if {[llength $partition_pins] != 4} {
+  utl::error FLW 920 "clk reaches [llength $partition_pins] partition clock pins, not 4"
+}
 
-# trunk: north in the west margin, then east along the spine to its centre
-set entry [lindex [[$block findBTerm clk] getBPins] 0]
-set entry_x [expr {[[lindex [$entry getBoxes] 0] xMin] / double($::top_dbu)}]
+# trunk from the corner pin, north in the west margin and east along the spine
+set entry [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set entry_x [expr {([$entry xMin] + [$entry xMax]) / 2.0 / $::top_dbu}]
+set entry_y [expr {[$entry yMax] / double($::top_dbu) + 5.0}]
 set centre_x [expr {$::top_width / 2.0}]
-set trunk [chain $root clk_trunk [path [list \
-  [list $entry_x 0] [list $entry_x $::top_spine_centre] [list $centre_x $::top_spine_centre]]]]
+set centre_y $::top_spine_centre
+set trunk [chain $root clk_entry [list [list $entry_x $entry_y]]]
+set trunk [chain $trunk clk_trunk [path [list [list $entry_x $entry_y] [list $entry_x $centre_y] [list $centre_x $centre_y]]]]
 
-# H: equal arms west and east, then north and south to the centre of each pin edge
-set west_x [expr {$::top_west + $::top_partition_width / 2.0}]
-set east_x [expr {$::top_channel_east + $::top_partition_width / 2.0}]
-set pin_north [expr {$::top_spine_north - 10.0}]
-set pin_south [expr {$::top_spine_south + 10.0}]
-foreach {side x} [list west $west_x east $east_x] {
-  set arm [chain $trunk clk_h_$side [path [list [list $centre_x $::top_spine_centre] [list $x $::top_spine_centre]]]]
-  foreach {row y} [list north $pin_north south $pin_south] {
-    set leaf [chain $arm clk_h_${side}_$row [path [list [list $x $::top_spine_centre] [list $x $y]]]]
-    foreach iterm $partition_pins {
-      set box [[$iterm getInst] getBBox]
-      set inside [expr {[$box xMin] < $x * $::top_dbu && [$box xMax] > $x * $::top_dbu}]
-      set facing [expr {($row eq "north") == ([$box yMin] >= $::top_spine_north * $::top_dbu - 1)}]
-      if {$inside && $facing} { $iterm connect $leaf }
-    }
+# The H and the spine's own tree each start from a buffer of their own at the
+# centre, so that the tree step can delay either branch to balance them.
+set h_root [chain $trunk clk_h_root [list [list [expr {$centre_x - 10.0}] [expr {$centre_y - 10.0}]]]]
+set own_root [chain $trunk clk_own [list [list [expr {$centre_x + 10.0}] [expr {$centre_y + 10.0}]]]]
+
+# H: equal arms west and east, then north and south to each partition's clock pin
+foreach iterm $partition_pins {
+  set name [[$iterm getInst] getName]
+  set box [$iterm getBBox]
+  dict set pin_x $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $::top_dbu}]
+  dict set pin_row $name [expr {[$box yMin] >= $::top_spine_north * $::top_dbu - 1 ? "north" : "south"}]
+  dict set pin_term $name $iterm
+}
+foreach side {west east} {
+  set names [lsort [lmap name [dict keys $pin_x] {
+    expr {($side eq "west") == ([dict get $pin_x $name] < $centre_x) ? $name : [continue]}
+  }]]
+  if {[llength $names] != 2} { utl::error FLW 921 "expected two partition clock pins on the $side side" }
+  set x [expr {([dict get $pin_x [lindex $names 0]] + [dict get $pin_x [lindex $names 1]]) / 2.0}]
+  set arm [chain $h_root clk_h_$side [path [list [list $centre_x $centre_y] [list $x $centre_y]]]]
+  foreach name $names {
+    set row [dict get $pin_row $name]
+    set y [expr {$row eq "north" ? $::top_spine_north - 10.0 : $::top_spine_south + 10.0}]
+    set leaf [chain $arm clk_h_${side}_$row [path [list [list $x $centre_y] [list $x $y]]]]
+    [dict get $pin_term $name] connect $leaf
   }
 }
 
-# the spine's own sinks hang on one tap at the centre, whose tree the tree builder makes
-set tap [chain $trunk clk_own [list [list $centre_x [expr {$::top_spine_centre + 20.0}]]]]
-foreach iterm $own_sinks { $iterm connect $tap }
-set ::clock_own_net [$tap getName]
-
-foreach iterm $partition_pins {
-  if {[$iterm getNet] eq "NULL"} { utl::error FLW 920 "[[$iterm getInst] getName]/clk is on no arm of the H" }
+# The spine's own sinks are split into columns, each behind a tap at its
+# centre. A binary H from the own root reaches every tap through the same
+# wire length and the same number of buffers, and the tree builder then makes
+# a shallow tree under each tap.
+set columns $::env(TOP_OWN_TAPS)
+set own_y [expr {$centre_y - 20.0}]
+set nodes [list [list $own_root $centre_x [expr {$::top_width / 2.0}]]]
+for {set level 0} {(1 << $level) < $columns} {incr level} {
+  set next {}
+  foreach node $nodes {
+    lassign $node net x half
+    foreach side {-1 1} {
+      set child_x [expr {$x + $side * $half / 2.0}]
+      set name clk_own_${level}_[llength $next]
+      lappend next [list [chain $net $name [path [list [list $x $own_y] [list $child_x $own_y]]]] $child_x [expr {$half / 2.0}]]
+    }
+  }
+  set nodes $next
 }
-
-# twice the minimum width on the trunk and the H
-create_ndr -name clock_trunk -width {Metal3 0.4 Metal4 0.4 Metal5 0.4 TopMetal1 3.28} -spacing {Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.28}
-foreach net $::trunk_nets {
-  if {[$net getName] ne $::clock_own_net} { assign_ndr -ndr clock_trunk -net [$net getName] }
+set taps {}
+foreach node $nodes {
+  lassign $node net x half
+  lappend taps [list $net [expr {$x - $half}] [expr {$x + $half}]]
 }
-foreach net $::trunk_nets { $net setSigType CLOCK }
+foreach iterm $own_sinks {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::top_dbu}]
+  foreach tap $taps {
+    lassign $tap net low high
+    if {$x >= $low && $x < $high} {
+      $iterm connect $net
+      break
+    }
+  }
+  if {[$iterm getNet] eq "NULL"} { utl::error FLW 923 "[[$iterm getInst] getName] lies in no column of the own tree" }
+}
+set tap_nets [lmap tap $taps {[lindex $tap 0] getName}]
+set ::env(TOP_OWN_TAP_NETS) $tap_nets
+set ::env(TOP_H_ROOT) clk_h_root_0
+set ::env(TOP_OWN_ROOT) clk_own_0
+
+# twice the minimum width and spacing on the trunk and both H
+create_ndr -name clock_trunk \
+  -width {Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4 TopMetal1 3.28} \
+  -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.28}
+foreach net [concat [list $root] $::trunk_nets] {
+  if {[$net getName] ni $tap_nets} { assign_ndr -ndr clock_trunk -net [$net getName] }
+  $net setSigType CLOCK
+}
 detailed_placement
+foreach inst $::trunk_insts { $inst setPlacementStatus FIRM }
+
+# the tree builder serves the columns and reg_clk
+set register_net [[[ord::get_db_block] findBTerm reg_clk] getNet]
+set ::env(CTS_ARGS) [list -clk_nets [concat $tap_nets [$register_net getName]] \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -repair_clock_nets]
+utl::info FLW 922 "trunk and both H: [llength $::trunk_insts] buffers, [llength $tap_nets] columns"

@@ -6,6 +6,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export PROJECT_ROOT
 export FLOW_DIR := $(PROJECT_ROOT)/flow/baeza_bpa
 
+# synthesis
 # sources: the RTL list of the design description, partition as a black box by its Liberty
 TOP_DESIGN_JSON ?= $(PROJECT_ROOT)/designs/baeza_bpa.json
 TOP_RTL ?= $(shell python3 -c "import json,sys; print(' '.join('$(PROJECT_ROOT)/' + f for f in json.load(open(sys.argv[1]))['files']))" $(TOP_DESIGN_JSON))
@@ -19,7 +20,7 @@ export ABC_AREA = 1
 # the sine table and small register arrays stay flops
 export SYNTH_MEMORY_MAX_BITS = 16384
 
-# partition abstract: LEF and one Liberty per corner, each written in its own session
+# partition abstract: LEF, GDS and one Liberty per corner, each written in its own session
 PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/bpa_partition/results/ihp-sg13g2/bpa_partition/base
 PARTITION_LEF := $(PARTITION_VIEWS)/bpa_partition.lef
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -34,7 +35,8 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 export CORNERS = slow fast
 
-# floorplan: margins, channel and spine around the partition's outline
+# floorplan
+# margins, channel and spine around the partition's outline
 export TOP_MARGIN_WEST = 60.0
 export TOP_MARGIN_SOUTH = 41.58
 export TOP_MARGIN_NORTH = 30.24
@@ -45,12 +47,17 @@ PARTITION_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PARTITION
 TOP_WIDTH := $(shell echo $(PARTITION_SIZE) | awk '{printf "%.2f", 0.48 * int((2 * $(TOP_MARGIN_WEST) + 2 * $$1 + $(TOP_CHANNEL)) / 0.48 + 0.999)}')
 TOP_HEIGHT := $(shell echo $(PARTITION_SIZE) | awk '{printf "%.2f", 3.78 * int(($(TOP_MARGIN_SOUTH) + 2 * $$2 + $(TOP_SPINE) + $(TOP_MARGIN_NORTH)) / 3.78 + 0.999)}')
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
-export CORE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+# The rows stop one row short of the south and north edges, so that the rails'
+# via stacks to the TopMetal1 straps stay inside the die.
+TOP_CORE_TOP := $(shell echo $(TOP_HEIGHT) | awk '{printf "%.2f", $$1 - 3.78}')
+export CORE_AREA = 0 3.78 $(TOP_WIDTH) $(TOP_CORE_TOP)
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
 
 # power grid and supply taps
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -66,16 +73,37 @@ export TOP_TAP_STEP = 100.0
 
 # placement
 export PLACE_DENSITY = 0.60
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal1
-export HOLD_SLACK_MARGIN = 0.03
-export TNS_END_PERCENT = 100
 
-# clock tree: the trunk and the H are built by script, and the tree builder
-# serves only the spine's own sinks behind their tap
+# clock tree
+# The trunk and the H are built by script, and the tree builder serves only the
+# spine's own sinks behind their root and reg_clk. The SDC is read again after
+# the tree, under a name of its own, since the flow unsets SDC_FILE by then.
+export TOP_SDC = $(SDC_FILE)
 export TOP_TRUNK_BUFFER = sg13g2_buf_16
 export TOP_TRUNK_STEP = 400
+export TOP_OWN_TAPS = 8
+export TOP_DELAY_BUFFER = sg13g2_buf_4
+export TOP_PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/bpa_partition_slow.lib
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
-export CTS_ARGS = -clk_nets clk_own_0 -sink_clustering_enable -sink_clustering_size 8 \
-  -distance_between_buffers 100 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets
+export POST_CTS_TCL = $(FLOW_DIR)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
+
+# repair from the tree on, both corners loaded
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# finishing
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PARTITION_VIEWS)/6_final.gds

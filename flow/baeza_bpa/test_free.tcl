@@ -4,3 +4,7 @@ unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
 
 # test_mode and bist_mode change only while rst_n is asserted, so no path from them is timed
 set_false_path -from [get_ports {test_mode bist_mode}]
+
+# scan_en changes only at the 20 MHz shift rate, so its fan-out to every scan
+# flop is bounded by the 50 ns shift period less the port's 40% budget
+set_max_delay 30.0 -from [get_ports scan_en]

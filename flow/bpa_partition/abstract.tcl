@@ -1,11 +1,11 @@
-# LEF and one Liberty view of a corner from the placed partition, for the top's placement
 set results $::env(RESULTS)
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macro RM_IHPSG13_2P_512x32_c2_bm_bist
 
-# one corner in each session, so that a view takes only its own delays
+# One corner in each session. With several loaded, the fast view took the
+# slow corner's clock-to-output and hid hold misses at the top.
 array set stdcell_lib {
   slow sg13g2_stdcell_slow_1p08V_125C
   typ sg13g2_stdcell_typ_1p20V_25C
@@ -18,12 +18,17 @@ array set sram_lib {
 }
 read_liberty $platform/lib/$stdcell_lib($corner).lib
 read_liberty $sram/lib/${macro}_$sram_lib($corner).lib
-read_db $results/3_place.odb
-read_sdc $::env(PROJECT_ROOT)/constraints/bpa_partition_func.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_db $results/6_final.odb
 
-write_timing_model -library_name bpa_partition_$corner $results/bpa_partition_${corner}_placed.lib
+# routed constraints without a driver on the clock port
+set ::clock_tree_built 1
+set ::timing_view 1
+read_sdc $::env(PROJECT_ROOT)/constraints/bpa_partition_func.sdc
+read_spef $results/6_final.spef
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name bpa_partition_$corner $results/bpa_partition_$corner.lib
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $results/bpa_partition.lef
 }

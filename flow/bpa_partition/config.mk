@@ -34,3 +34,12 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(PARTITION_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PARTITION_DIR)/place_repair.tcl
+
+# Sign-off's extraction read one SRAM output at 85 fF where placement had
+# estimated 60 fF, so every repair_design keeps well below the Liberty limits.
+export CAP_MARGIN = 35
+export SLEW_MARGIN = 30
+
+# clock tree, routing and final report
+include $(PARTITION_DIR)/cts.mk
+include $(PARTITION_DIR)/route.mk

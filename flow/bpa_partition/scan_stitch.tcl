@@ -20,3 +20,22 @@ set_dft_config -max_chains 2 -clock_mixing no_mix \
 report_dft_config
 report_dft_plan -verbose
 execute_dft_plan
+
+# Each chain ends on a data flop without reset, so scan_out would be unknown
+# after reset in functional mode. Gate it with scan_en, which also keeps it
+# at the RTL's constant low outside shift.
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+set enable_net [[$block findBTerm scan_en] getNet]
+foreach bit {0 1} {
+  set port [$block findBTerm "scan_out\[$bit\]"]
+  set chain_net [$port getNet]
+  $chain_net rename scan_chain_end_$bit
+  set port_net [odb::dbNet_create $block "scan_out\[$bit\]"]
+  $port connect $port_net
+  set gate [odb::dbInst_create $block $and_master scan_out_gate_$bit]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm X] connect $port_net
+}
+
+global_connect

@@ -1,0 +1,43 @@
+# The partition's abstract states no antenna areas, so the router's checker
+# cannot see the gates behind its inputs nor the driver of its outputs. A diode
+# goes beside each partition input and beside each gate that a partition drives.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+
+proc add_diode {net name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::diode_master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+set ::diode_master $diode
+
+set inputs 0
+set gates 0
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne "bpa_partition"} continue
+  set box [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$iterm isInputSignal]} {
+      # beside the pin, on the spine side of the partition's edge
+      set pin [$iterm getBBox]
+      set y [expr {[$pin yMin] <= [$box yMin] ? [$box yMin] - 4 * $dbu : [$box yMax] + $dbu}]
+      add_diode $net antenna_[incr inputs] [$pin xMin] $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $partition || ![$load isInputSignal] || [[$inst getMaster] isBlock]} continue
+        set location [$inst getLocation]
+        add_diode $net antenna_gate_[incr gates] [lindex $location 0] [lindex $location 1]
+      }
+    }
+  }
+}
+utl::info FLW 950 "antenna diodes beside $inputs partition inputs and $gates gates driven by partitions"
+
+global_connect
+detailed_placement
+check_placement -verbose

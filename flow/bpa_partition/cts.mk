@@ -1,0 +1,12 @@
+# clock tree
+# The kit's fanout limit of 8 binds the tree's own buffers too. A buffer
+# every 200 um gave 1.85 ns of derated insertion, against 2.28 ns at 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+
+# post-tree balancing and repair
+# The stock repair after the tree runs before the port budgets follow the
+# tree, so post_cts.tcl reads the constraints again and repairs itself.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PARTITION_DIR)/post_cts.tcl
+export PARTITION_CONSTRAINTS = $(SDC_FILE)
