@@ -4,7 +4,7 @@ TOP_WORK = $(TOP_ROOT)/build/flowtop
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/baeza_bpa/base
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/baeza_bpa/base
 TOP_STAMPS = $(TOP_WORK)/stamps
-TOP_THREADS ?= 6
+TOP_THREADS ?= 8
 TOP_PARTITION_VIEWS ?= $(TOP_ROOT)/build/flow/bpa_partition/results/ihp-sg13g2/bpa_partition/base
 
 # The partition's views are made first. Set this empty to take the views

@@ -29,8 +29,7 @@ set enable_net [[$block findBTerm scan_en] getNet]
 foreach bit {0 1} {
   set port [$block findBTerm "scan_out\[$bit\]"]
   set chain_net [$port getNet]
-  $chain_net rename scan_chain_end_$bit
-  set port_net [odb::dbNet_create $block "scan_out\[$bit\]"]
+  set port_net [odb::dbNet_create $block scan_out_gated_$bit]
   $port connect $port_net
   set gate [odb::dbInst_create $block $and_master scan_out_gate_$bit]
   [$gate findITerm A] connect $chain_net
