@@ -57,5 +57,10 @@ Test
 ----
 
 Scan uses ten chains (``scan_in[9:0]`` to ``scan_out[9:0]``), shifted at 20
-MHz in ``shift`` mode. Memory BIST runs in ``mbist`` mode from reset and
+MHz in ``shift`` mode. Chains 0 to 7 pass through the partitions, two through
+each in the order of their ``u_part`` index, and chains 8 and 9 cover the top's
+own flops, with a lockup latch wherever chain 9 passes between ``clk`` and
+``reg_clk``. The flow writes the order of every chain to ``scan_chains.txt``
+beside the top's results. Each chain ends in an AND gate with ``scan_en``, so
+``scan_out`` is low in functional mode. Memory BIST runs in ``mbist`` mode from reset and
 reports on ``bist_done`` and ``bist_fail``.

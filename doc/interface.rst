@@ -135,7 +135,7 @@ Top-level ports
      - out
      - 10
      - ``clk``
-     - scan chain outputs
+     - scan chain outputs, low while ``scan_en`` is low
    * - ``bist_mode``
      - in
      - 1
