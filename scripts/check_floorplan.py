@@ -250,6 +250,10 @@ def check_layers(config, top_layer=TOP_ROUTING_LAYER):
              f"not Metal2 to {top_layer} above the Metal1 rails")
 
 
+# scan_out gated by scan_en in the flow
+SCAN_OUT_GATE = re.compile(r"scan_out_(\d+_)?gate")
+
+
 def source_of(net):
     """The port, scan flop or other cell that drives net, through buffers and inverters."""
     for _ in range(64):
@@ -265,11 +269,9 @@ def source_of(net):
         master = inst.getMaster().getName()
         if master.startswith("sg13g2_sdf"):
             return ("flop", inst)
-        if master.startswith("sg13g2_and2"):
-            enable = inst.findITerm("B").getNet()
-            if enable is not None and enable.getName() == "scan_en":
-                net = inst.findITerm("A").getNet()
-                continue
+        if master.startswith("sg13g2_and2") and SCAN_OUT_GATE.match(inst.getName()):
+            net = inst.findITerm("A").getNet()
+            continue
         if not re.match(r"sg13g2_(buf|inv|dlygate)", master):
             return ("cell", inst)
         net = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()][0].getNet()

@@ -180,8 +180,7 @@ def driver(net):
             return None
         inst = drivers[0].getInst()
         master = inst.getMaster().getName()
-        gated = master.startswith("sg13g2_and2") and inst.findITerm("B").getNet() is not None \
-            and inst.findITerm("B").getNet().getName() == "scan_en"
+        gated = master.startswith("sg13g2_and2") and re.match(r"scan_out_(\d+_)?gate", inst.getName())
         if not gated and not re.match(r"sg13g2_(buf|inv|dlygate)", master):
             return ("cell", inst, drivers[0].getMTerm().getName())
         net = inst.findITerm("A").getNet()

@@ -24,6 +24,7 @@ SHIFT_INPUTS = {
 }
 
 SCAN_IN = re.compile(r"scan_in\[(\d+)\]$")
+GATE = re.compile(r"\\?scan_out_(\d+_)?gate")
 
 
 def kind_of(cell, pins):
@@ -93,7 +94,7 @@ class Tracer:
                     found.append(("block", (instance, int(SCAN_IN.match(pin).group(1))), invert, latches))
                 elif kind == "buffer" and pin == "A" and "X" in instance.nets:
                     stack.append((instance.nets["X"], invert, latches))
-                elif kind == "and" and pin == "A" and instance.nets.get("B") == "scan_en" and "X" in instance.nets:
+                elif kind == "and" and pin == "A" and GATE.match(instance.name) and "X" in instance.nets:
                     # scan_out gated by the shift enable
                     stack.append((instance.nets["X"], invert, latches))
                 elif kind == "inverter" and pin == "A" and "Y" in instance.nets:
