@@ -53,3 +53,33 @@ reason = "scan replacement and stitching run in the flow, after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of chain 9, each holding the earlier domain's bit for half a shift cycle"
+
+# register port between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.irq", "u_reg_port.ack_level", "u_reg_port.request"]
+reason = "request, acknowledge and interrupt levels of the four-phase register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset.stage1", "u_port_reset.stage2"]
+reason = "asserted asynchronously and released through the reg_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_reg_port.u_core_ready_sync.stage1", "u_reg_port.u_core_ready_sync.stage2"]
+reason = "asserted asynchronously and released through the clk reset synchronizer, and through a reg_clk one for the register port's acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+to = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+reason = "held by the handshake while the request is high, and taken on clk only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_hold"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held while the acknowledge level is high, and taken on reg_clk only once the synchronized acknowledge is seen"

@@ -4,6 +4,11 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 source $::env(FLOW_DIR)/test_free.tcl
 set_propagated_clock [all_clocks]
+
+# The platform's clock wire estimate is four times the resistance that the
+# extracted trunk and column trees show, and would skew the balance between
+# the long H wires and the short tree wires.
+set_wire_rc -clock -resistance $::env(TOP_CLOCK_WIRE_R) -capacitance $::env(TOP_CLOCK_WIRE_C)
 estimate_parasitics -placement
 
 # partition's internal insertion, the middle of the clock-tree arcs of its slow view
@@ -18,10 +23,10 @@ foreach bound {min max} {
 }
 set ::internal [expr {($tree(min) + $tree(max)) / 2.0}]
 
-# late arrival of a rising clk edge at the slow corner, in ns
-proc arrival {pin} {
+# late arrival of a rising clock edge at the slow corner, in ns
+proc arrival {pin {clock clk}} {
   set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
-  set key [list clk slow rise]
+  set key [list $clock slow rise]
   if {![dict exists $times $key]} { return "" }
   expr {[dict get $times $key] * 1e9}
 }
@@ -61,9 +66,9 @@ proc pin {iterm} {
 set block [ord::get_db_block]
 set ::groups {}
 set gates {}
-foreach tap $::env(TOP_OWN_TAP_NETS) {
+foreach tap $::env(TOP_OWN_TAP_CELLS) {
   set registers {}
-  foreach iterm [sinks [$block findNet $tap]] {
+  foreach iterm [sinks [[[$block findInst $tap] findITerm X] getNet]] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
       lappend gates [list [pin $iterm] [lmap load [sinks [[$inst findITerm GCLK] getNet]] {pin $load}]]
@@ -75,11 +80,11 @@ foreach tap $::env(TOP_OWN_TAP_NETS) {
 }
 lappend ::groups {*}$gates
 
-proc mean_arrival {pins} {
+proc mean_arrival {pins {clock clk}} {
   sta::worst_slack_cmd max
   set values {}
   foreach pin $pins {
-    set value [arrival $pin]
+    set value [arrival $pin $clock]
     if {$value ne ""} { lappend values $value }
   }
   if {![llength $values]} { utl::error FLW 944 "no clk arrival at [get_full_name [lindex $pins 0]]" }
@@ -91,13 +96,13 @@ proc delay {pin index} {
   set x [expr {[lindex $location 0] / 1000.0 - 6.0}]
   set y [expr {[lindex $location 1] / 1000.0 + 4.0 * ($index % 20)}]
   insert_buffer -buffer_cell $::env(TOP_DELAY_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
-    -location [list $x $y] -buffer_name clock_delay_$index -net_name clock_delay_$index
+    -location [list $x $y] -buffer_name clock_delay_$index -net_name clock_delay_net_$index
   estimate_parasitics -placement
 }
 
 # Every group, and the partitions behind the H root, is delayed up to the
 # latest of them, within half a delay buffer.
-set tolerance 0.03
+set tolerance 0.065
 set target [partition_arrival]
 foreach group $::groups {
   set target [expr {max($target, [mean_arrival [lindex $group 1]])}]
@@ -112,12 +117,26 @@ foreach group $::groups {
   }
   utl::info FLW 943 [format "%s: %d sinks at %.3f ns" [get_full_name $input] [llength $pins] [mean_arrival $pins]]
 }
+# reg_clk too, since shift mode runs both clocks in phase
+set register_tap $::env(TOP_REGISTER_TAP_CELL)
+set register_pins [lmap iterm [sinks [[[$block findInst $register_tap] findITerm X] getNet]] {pin $iterm}]
+while {[mean_arrival $register_pins reg_clk] < $target - $tolerance && $added < 400} {
+  delay [get_pins $register_tap/A] $added
+  incr added
+}
+utl::info FLW 945 [format "reg_clk: %d sinks at %.3f ns" [llength $register_pins] [mean_arrival $register_pins reg_clk]]
 while {[partition_arrival] < $target - $tolerance && $added < 400} {
   delay [get_pins $::env(TOP_H_ROOT)/A] $added
   incr added
 }
 utl::info FLW 942 [format "%d delay buffers, partition registers at %.3f ns" $added [partition_arrival]]
 detailed_placement
+
+# The SRAM inputs' hold (up to 1.07 ns at the slow corner) read 0.35 ns worse
+# once extracted than at global route, so the flow repairs them against 0.4 ns
+# of extra hold uncertainty at the SRAM clock pins.
+set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist" *] -filter "name =~ A*CLK"]
+set_clock_uncertainty -hold [expr {0.05 + $::env(TOP_SRAM_HOLD_MARGIN)}] $sram_clocks
 
 # setup and hold repair, both corners loaded
 estimate_parasitics -placement

@@ -32,10 +32,13 @@ proc arrivals {pin clock} {
   set vertex [lindex [$pin vertices] 0]
   set found {}
   foreach side {min max} {
-    set times [::clock_arrival::edges $vertex rise $side]
-    set key [list $clock slow rise]
-    if {![dict exists $times $key]} { return {} }
-    lappend found [expr {[dict get $times $key] * 1e9}]
+    set value ""
+    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+      lassign $key name corner edge
+      if {$name eq $clock && $edge eq "rise"} { set value [expr {$time * 1e9}] }
+    }
+    if {$value eq ""} { return {} }
+    lappend found $value
   }
   return $found
 }
@@ -97,12 +100,15 @@ foreach clock {clk reg_clk} {
   }
 }
 
-# width of every wire of the nets under the trunk's rule, against the layer's minimum
+# Width of the wires under the trunk's rule. The router joins pins with
+# stubs of the layer's own width, so those are counted apart.
 set block [ord::get_db_block]
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
-set narrowest ""
 set nets 0
+set wide 0
+set narrow 0
+set longest 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL" || [$rule getName] ne "clock_trunk" || [$net getWire] eq "NULL"} continue
@@ -113,13 +119,18 @@ foreach net [$block getNets] {
     while {[$iterator getNextShape $shape]} {
       set box [odb::dbWirePathShape_shape_get $shape]
       if {![$box isSegment]} continue
-      set layer [$box getTechLayer]
-      set width [expr {min([$box getDX], [$box getDY]) / double([$layer getWidth])}]
-      if {$narrowest eq "" || $width < [lindex $narrowest 0]} {
-        set narrowest [list $width [$layer getName] [$net getName]]
+      set width [expr {min([$box getDX], [$box getDY])}]
+      set length [expr {max([$box getDX], [$box getDY])}]
+      if {$width >= 2 * [[$box getTechLayer] getWidth]} {
+        incr wide $length
+      } else {
+        incr narrow $length
+        set longest [expr {max($longest, $length)}]
       }
     }
   }
 }
-if {$narrowest eq ""} { error "no routed net carries the clock_trunk rule" }
-puts [format "trunk %d nets, narrowest wire %.2f times the minimum width of %s on %s" $nets {*}$narrowest]
+if {!$nets} { error "no routed net carries the clock_trunk rule" }
+set dbu [$block getDbUnitsPerMicron]
+puts [format "trunk %d nets, %.0f um at twice the minimum width or more, %.0f um narrower in pieces of at most %.2f um" \
+  $nets [expr {$wide / double($dbu)}] [expr {$narrow / double($dbu)}] [expr {$longest / double($dbu)}]]

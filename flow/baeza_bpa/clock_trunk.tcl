@@ -17,7 +17,7 @@ proc chain {from name points} {
     $inst setLocation [expr {int($x * $::top_dbu)}] [expr {int($y * $::top_dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_${index}_X]
     [$inst findITerm X] connect $net
     lappend ::trunk_insts $inst
     lappend ::trunk_nets $net
@@ -131,11 +131,32 @@ foreach iterm $own_sinks {
   if {[$iterm getNet] eq "NULL"} { utl::error FLW 923 "[[$iterm getInst] getName] lies in no column of the own tree" }
 }
 set tap_nets [lmap tap $taps {[lindex $tap 0] getName}]
-set ::env(TOP_OWN_TAP_NETS) $tap_nets
+set ::env(TOP_OWN_TAP_CELLS) [lmap net $tap_nets {string range $net 0 end-2}]
 set ::env(TOP_H_ROOT) clk_h_root_0
 set ::env(TOP_OWN_ROOT) clk_own_0
 
-# twice the minimum width and spacing on the trunk and both H
+# reg_clk: a trunk from its pin to the middle of its registers, and a tap there
+set register_net [[$block findBTerm reg_clk] getNet]
+set register_sinks [$register_net getITerms]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $register_sinks {
+  set box [[$iterm getInst] getBBox]
+  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $::top_dbu}]
+  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $::top_dbu}]
+  $iterm disconnect
+}
+set sink_x [expr {$sum_x / [llength $register_sinks]}]
+set sink_y [expr {$sum_y / [llength $register_sinks]}]
+set entry [lindex [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBoxes] 0]
+set entry_x [expr {([$entry xMin] + [$entry xMax]) / 2.0 / $::top_dbu}]
+set entry_y [expr {[$entry yMax] / double($::top_dbu) + 5.0}]
+set register_trunk [chain $register_net reg_clk_entry [list [list $entry_x $entry_y]]]
+set register_tap [chain $register_trunk reg_clk_trunk [path [list [list $entry_x $entry_y] [list $entry_x $sink_y] [list $sink_x $sink_y]]]]
+foreach iterm $register_sinks { $iterm connect $register_tap }
+set ::env(TOP_REGISTER_TAP_CELL) [string range [$register_tap getName] 0 end-2]
+
+# twice the minimum width and spacing on the trunks and both H
 create_ndr -name clock_trunk \
   -width {Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4 TopMetal1 3.28} \
   -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.28}
@@ -146,9 +167,8 @@ foreach net [concat [list $root] $::trunk_nets] {
 detailed_placement
 foreach inst $::trunk_insts { $inst setPlacementStatus FIRM }
 
-# the tree builder serves the columns and reg_clk
-set register_net [[[ord::get_db_block] findBTerm reg_clk] getNet]
-set ::env(CTS_ARGS) [list -clk_nets [concat $tap_nets [$register_net getName]] \
+# the tree builder serves the columns and the reg_clk tap
+set ::env(CTS_ARGS) [list -clk_nets [concat $tap_nets [$register_tap getName]] \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -repair_clock_nets]
 utl::info FLW 922 "trunk and both H: [llength $::trunk_insts] buffers, [llength $tap_nets] columns"

@@ -73,8 +73,12 @@ export TOP_TAP_STEP = 100.0
 
 # placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/keepout.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+# routed loads came out up to 35% over the placement estimate
+export CAP_MARGIN = 35
+export SLEW_MARGIN = 20
 
 # clock tree
 # The trunk and the H are built by script, and the tree builder serves only the
@@ -82,9 +86,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # the tree, under a name of its own, since the flow unsets SDC_FILE by then.
 export TOP_SDC = $(SDC_FILE)
 export TOP_TRUNK_BUFFER = sg13g2_buf_16
-export TOP_TRUNK_STEP = 400
+export TOP_TRUNK_STEP = 800
 export TOP_OWN_TAPS = 8
 export TOP_DELAY_BUFFER = sg13g2_buf_4
+# clock wire per um in kohm and pF, fitted to the extracted routed top
+export TOP_CLOCK_WIRE_R = 0.6e-3
+export TOP_CLOCK_WIRE_C = 1.6e-4
 export TOP_PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/bpa_partition_slow.lib
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_balance.tcl
@@ -95,6 +102,9 @@ export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
 
 # repair from the tree on, both corners loaded
 export HOLD_SLACK_MARGIN = 0.05
+# sign-off's extraction read 0.25 ns less setup slack than the flow's
+export SETUP_SLACK_MARGIN = 0.25
+export TOP_SRAM_HOLD_MARGIN = 0.4
 export TNS_END_PERCENT = 100
 
 # global routing

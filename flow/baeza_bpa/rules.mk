@@ -28,7 +28,7 @@ TOP_SYNTH_INPUTS = $(addprefix $(TOP_ROOT)/,$(TOP_RTL_FILES)) $(TOP_ROOT)/design
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash $(TOP_VIEWS) $(TOP_ROOT)/flow/common/tracks.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,scan_replace.tcl test_free.tcl outline.tcl pins.tcl macro_place.tcl pdn.tcl taps.tcl)
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_ROOT)/flow/common/fastroute.tcl \
-  $(addprefix $(TOP_FLOW_DIR)/,scan_stitch.tcl place_repair.tcl)
+  $(addprefix $(TOP_FLOW_DIR)/,keepout.tcl scan_stitch.tcl place_repair.tcl)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(addprefix $(TOP_FLOW_DIR)/,clock_trunk.tcl clock_balance.tcl)
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(TOP_FLOW_DIR)/antennas.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash

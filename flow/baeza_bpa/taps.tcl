@@ -65,10 +65,13 @@ foreach tap $taps {
     set y2 $reach
   }
 
+  # the cut also clears the pin square, which can reach past a nearby strap
+  set cut_y1 [expr {$edge eq "north" ? min($y1, $height - $size) : $y1}]
+  set cut_y2 [expr {$edge eq "south" ? max($y2, $size) : $y2}]
   set gap_x1 [expr {$x1 - $clearance}]
   set gap_x2 [expr {$x2 + $clearance}]
   foreach box [straps $other] {
-    if {![overlaps $box $gap_x1 [expr {$y1 - $clearance}] $gap_x2 [expr {$y2 + $clearance}]]} continue
+    if {![overlaps $box $gap_x1 [expr {$cut_y1 - $clearance}] $gap_x2 [expr {$cut_y2 + $clearance}]]} continue
     set wire [$box getSWire]
     set pieces [list [list [$box xMin] $gap_x1] [list $gap_x2 [$box xMax]]]
     set bottom [$box yMin]

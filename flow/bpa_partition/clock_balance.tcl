@@ -5,12 +5,15 @@
 
 namespace eval clock_balance {
   variable corner slow
+  # delay at the slow corner into a light load, in ns, and its growth with
+  # the load, in ns per pF, from the kit's Liberty
   variable cells {
-    sg13g2_buf_1 0.12
-    sg13g2_dlygate4sd1_1 0.28
-    sg13g2_dlygate4sd2_1 0.36
-    sg13g2_dlygate4sd3_1 0.66
+    sg13g2_buf_1 0.11
+    sg13g2_dlygate4sd1_1 0.22
+    sg13g2_dlygate4sd2_1 0.30
+    sg13g2_dlygate4sd3_1 0.58
   }
+  variable slope 5.0
   variable count 0
   variable measured {}
 }
@@ -88,12 +91,22 @@ proc clock_balance::range {sinks} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# the largest cell whose delay stays below the room left above the subtree
-proc clock_balance::pick {room} {
+proc clock_balance::load {pin} {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set port [lindex [get_lib_pins */$cell/[get_property $pin lib_pin_name]] 0]
+  return [get_property $port capacitance]
+}
+
+# the largest cell whose delay into the pin stays below the room left above
+# the subtree
+proc clock_balance::pick {pin room} {
   variable cells
+  variable slope
+  set extra [expr {$slope * ([load $pin] + 0.003)}]
   set best ""
   set best_delay 0.0
   dict for {cell delay} $cells {
+    set delay [expr {$delay + $extra}]
     if {$delay <= $room - 0.02 && $delay > $best_delay} {
       set best $cell
       set best_delay $delay
@@ -127,7 +140,7 @@ proc clock_balance::plan {net low high} {
     if {$earliest >= $low} {
       continue
     }
-    set cell [pick [expr {$high - $latest}]]
+    set cell [pick $pin [expr {$high - $latest}]]
     if {$cell ne "" && $latest - $earliest <= $high - $low} {
       lappend plan $pin $cell
     } elseif {[is_node $pin]} {
@@ -149,7 +162,7 @@ proc clock_balance::round {clock_port window ceiling} {
   lassign [range $sinks] earliest latest
   utl::info FLW 921 [format "clock sinks %d, arrival %.3f to %.3f ns, spread %.3f ns" \
     [dict size $sinks] $earliest $latest [expr {$latest - $earliest}]]
-  if {$ceiling eq ""} {
+  if {$ceiling eq "" || $latest > $ceiling} {
     set ceiling $latest
   }
   set plan [plan $root [expr {$ceiling - $window}] $ceiling]
@@ -165,8 +178,8 @@ proc clock_balance::round {clock_port window ceiling} {
   return [list [expr {[llength $plan] / 2}] $ceiling]
 }
 
-# The ceiling stays at the first round's latest sink, so that later rounds
-# do not chase a tree that the added cells have loaded.
+# The ceiling stays at the latest sink seen so far, so that a cell that
+# came out slower than planned does not block the later rounds.
 proc clock_balance::run {clock_port window rounds} {
   set ceiling ""
   for {set i 0} {$i < $rounds} {incr i} {

@@ -105,3 +105,24 @@ set ordered [lsort -real -index 3 [dict get $rows all]]
 foreach row [concat [lrange $ordered 0 4] [lrange $ordered end-4 end]] {
   puts [format "%-58s %7.3f %7.3f %7.3f" {*}$row]
 }
+
+# the partition's shares of the insertion and skew limits
+set group [dict get $rows all]
+set means [lmap row $group {lindex $row 3}]
+set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+set insertion [tcl::mathfunc::max {*}[lmap row $group {lindex $row 2}]]
+set missed 0
+if {$corner eq "slow" && $insertion > 2.4} {
+  puts [format "FAIL insertion %.3f ns above 2.4 ns" $insertion]
+  set missed 1
+}
+if {$spread > 0.25} {
+  puts [format "FAIL spread %.3f ns above 0.25 ns" $spread]
+  set missed 1
+}
+if {!$missed} {
+  puts [format "PASS insertion %.3f ns, spread %.3f ns" $insertion $spread]
+}
+if {$missed && [info exists ::env(CLOCK_CHECK)]} {
+  exit 1
+}

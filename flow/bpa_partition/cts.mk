@@ -10,3 +10,7 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PARTITION_DIR)/post_cts.tcl
 export PARTITION_CONSTRAINTS = $(SDC_FILE)
+
+# Hold into the SRAM address pins lost up to 0.09 ns between the repair at
+# global route and sign-off's extraction, so both repairs aim above it.
+export HOLD_SLACK_MARGIN = 0.12

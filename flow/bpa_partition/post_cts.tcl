@@ -3,6 +3,12 @@ source $::env(PROJECT_ROOT)/flow/bpa_partition/clock_balance.tcl
 # gated branches against the free tree
 read_sdc $::env(PARTITION_CONSTRAINTS)
 set_propagated_clock [all_clocks]
+
+# The long trunks to the clock gates and SRAM banks are routed on Metal4 and
+# Metal5. With the platform's clock wire estimate the SRAM pins came out
+# 0.13 ns earlier after extraction than when balanced, and with Metal4 the
+# estimate showed the same order as the extracted tree.
+set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 clock_balance::run clk 0.12 6
 

@@ -74,7 +74,7 @@ report-partition: $(STAMPS)/partition-place.done
 
 
 # clock tree, balancing of the gated branches and repair after the tree
-.PHONY: cts-partition grt-partition route-partition gds-partition clock-report-partition
+.PHONY: cts-partition grt-partition route-partition gds-partition clock-report-partition check-partition-clock report-partition-route
 
 $(STAMPS)/partition-cts.hash: FORCE
 	$(call input_hash,$@,$(PARTITION_CTS_INPUTS),$(PARTITION_THREADS))
@@ -116,6 +116,15 @@ clock-report-partition:
 	    openroad -no_init -exit -threads $(PARTITION_THREADS) flow/bpa_partition/clock_report.tcl \
 	    > $(PARTITION_WORK)/clock_$(PARTITION_CLOCK_STAGE)_$$corner.txt 2>&1 || exit 1; \
 	  sed -n '/^clock report/,/^$$/p' $(PARTITION_WORK)/clock_$(PARTITION_CLOCK_STAGE)_$$corner.txt; \
+	done
+
+# the insertion and spread limits on the routed partition
+check-partition-clock: $(STAMPS)/partition-final.done
+	for corner in slow typ fast; do \
+	  RESULTS=$(PARTITION_RESULTS) DESIGN=6_final CORNER=$$corner PROJECT_ROOT=$(CURDIR) CLOCK_CHECK=1 \
+	    openroad -no_init -exit -threads $(PARTITION_THREADS) flow/bpa_partition/clock_report.tcl \
+	    > $(PARTITION_WORK)/clock_check_$$corner.txt 2>&1 || { grep FAIL $(PARTITION_WORK)/clock_check_$$corner.txt; exit 1; }; \
+	  grep PASS $(PARTITION_WORK)/clock_check_$$corner.txt; \
 	done
 
 # runs/ picture of the routed partition
