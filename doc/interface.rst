@@ -240,7 +240,8 @@ Registers
 ---------
 
 Addresses are word addresses. Reads of unused addresses return zero, and
-writes to them are ignored. ``SNAP`` marks the registers copied into the
+writes to them are ignored. No register has writable bits above bit 25, so
+``reg_wdata[31:26]`` is ignored. ``SNAP`` marks the registers copied into the
 active set by a ``COMMIT`` write.
 
 .. list-table::

@@ -45,6 +45,30 @@ standard cells and macros over the core.
      - not routed
      - not run
      - 76.1% with the partitions as macros
+   * - :doc:`partition_route`, run 4
+     - ``bpa_partition``
+     - GDS and timing views
+     - +0.218 (sign-off)
+     - 0.000
+     - +0.009 (sign-off)
+     - 0
+     - 0 from the router, deck below
+     - 55.46%
+   * - :doc:`top_route`, last run on placement-stage views
+     - ``baeza_bpa``
+     - GDS and timing views
+     - +0.15 (estimate)
+     - 0.000
+     - +0.01 (estimate)
+     - 0
+     - 0 from the router, deck not run
+     - 77% with the partitions as macros
+
+Slack in the later rows is read with the built tree and extracted
+parasitics. The partition's figures are sign-off's (``signoff run``, every
+mode and corner). The top's figures in :doc:`top_route` rest on the
+partition's placement-stage views and are estimates. The top's run on the
+routed partition views and its sign-off are recorded in :doc:`signoff_first_pass`.
 
 A first trial of the partition's clock tree and routing, made outside
 ``make`` with the stock tree, is recorded in :doc:`partition_cts_trial`
@@ -52,6 +76,6 @@ A first trial of the partition's clock tree and routing, made outside
 router violations, +0.17 ns after routing), and the sign-off run on that trial
 layout in :doc:`partition_signoff_trial` (structure, electrical and hold misses).
 
-The layout pictures are ``bpa_partition_place.png`` and
-``baeza_bpa_place.png``, and the report excerpts are the ``.txt`` files beside
+The layout pictures are ``bpa_partition_place.png``,
+``baeza_bpa_place.png``, ``bpa_partition_route.png`` and ``baeza_bpa_route.png``, and the report excerpts are the ``.txt`` files beside
 them.

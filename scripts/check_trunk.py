@@ -13,8 +13,8 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 WIDTH_FACTOR = 2.0
 
 # nets named after the buffers of the trunk and the H, from the corner to the branch points
-TRUNK = re.compile(r"clk_(entry|trunk|h_root|h_west|h_east)_\d+")
-LEG = re.compile(r"clk_h_(west|east)_(north|south)_\d+")
+TRUNK = re.compile(r"clk_(entry|trunk|h_root|h_west|h_east)_\d+(_X)?")
+LEG = re.compile(r"clk_h_(west|east)_(north|south)_\d+(_X)?")
 PARTS = ("entry", "trunk", "h_root", "h_west", "h_east")
 
 # Pin access may use the layer's own width: a narrow segment is allowed
@@ -107,7 +107,7 @@ def main():
     total = 0.0
     for net in [root] + sorted(trunk, key=lambda net: net.getName()):
         driver = [iterm.getInst().getName() for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if net is not root and driver != [net.getName()]:
+        if net is not root and driver != [re.sub(r"_X$", "", net.getName())]:
             fail(f"{net.getName()} is driven by {', '.join(driver) or 'nothing'}, not by the buffer of its name")
         if net.getWire() is None:
             fail(f"{net.getName()} is not routed")

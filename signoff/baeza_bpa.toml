@@ -83,3 +83,9 @@ scheme = "qualified"
 from = ["u_reg_port.read_hold"]
 to = ["u_reg_port.reg_rdata"]
 reason = "held while the acknowledge level is high, and taken on reg_clk only once the synchronized acknowledge is seen"
+
+# no register has writable bits above bit 25
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits 31:26 of every register are reserved, read as zero and ignored on write"

@@ -135,7 +135,8 @@ set ::env(TOP_OWN_TAP_CELLS) [lmap net $tap_nets {string range $net 0 end-2}]
 set ::env(TOP_H_ROOT) clk_h_root_0
 set ::env(TOP_OWN_ROOT) clk_own_0
 
-# reg_clk: a trunk from its pin to the middle of its registers, and a tap there
+# reg_clk: a trunk from the spine's edge above its pin to the middle of its
+# registers, and a tap there
 set register_net [[$block findBTerm reg_clk] getNet]
 set register_sinks [$register_net getITerms]
 set sum_x 0.0
@@ -150,7 +151,7 @@ set sink_x [expr {$sum_x / [llength $register_sinks]}]
 set sink_y [expr {$sum_y / [llength $register_sinks]}]
 set entry [lindex [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBoxes] 0]
 set entry_x [expr {([$entry xMin] + [$entry xMax]) / 2.0 / $::top_dbu}]
-set entry_y [expr {[$entry yMax] / double($::top_dbu) + 5.0}]
+set entry_y [expr {$::top_spine_south + 5.0}]
 set register_trunk [chain $register_net reg_clk_entry [list [list $entry_x $entry_y]]]
 set register_tap [chain $register_trunk reg_clk_trunk [path [list [list $entry_x $entry_y] [list $entry_x $sink_y] [list $sink_x $sink_y]]]]
 foreach iterm $register_sinks { $iterm connect $register_tap }

@@ -101,7 +101,7 @@ export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
 
 # repair from the tree on, both corners loaded
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 # sign-off's extraction read 0.25 ns less setup slack than the flow's
 export SETUP_SLACK_MARGIN = 0.25
 export TOP_SRAM_HOLD_MARGIN = 0.4
@@ -112,7 +112,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed routing
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # finishing

@@ -52,18 +52,6 @@ check-partition: $(STAMPS)/partition-place.done
 early-partition: $(STAMPS)/partition-place.done
 	signoff run signoff/bpa_partition.toml --early $(PARTITION_RESULTS)/3_place.odb --out $(BUILD)/signoff-early
 
-# LEF and one Liberty view per corner of the routed partition, each corner
-# in a session of its own
-$(STAMPS)/partition-abstract.done: $(STAMPS)/partition-final.done flow/bpa_partition/abstract.tcl $(PARTITION_SDC)
-	for corner in slow typ fast; do \
-	  RESULTS=$(PARTITION_RESULTS) CORNER=$$corner PROJECT_ROOT=$(CURDIR) \
-	    openroad -no_init -exit -threads $(PARTITION_THREADS) flow/bpa_partition/abstract.tcl \
-	    > $(PARTITION_WORK)/abstract_$$corner.log 2>&1 || exit 1; \
-	done
-	touch $@
-
-abstract-partition: $(STAMPS)/partition-abstract.done
-
 # runs/ record of the placed partition
 report-partition: $(STAMPS)/partition-place.done
 	RESULTS=$(PARTITION_RESULTS) PROJECT_ROOT=$(CURDIR) openroad -no_init -exit -threads $(PARTITION_THREADS) \
@@ -71,7 +59,6 @@ report-partition: $(STAMPS)/partition-place.done
 	$(PYTHON_EXE) flow/bpa_partition/snapshot.py $(PARTITION_RESULTS)/3_place.def runs/bpa_partition_place.png \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-
 
 # clock tree, balancing of the gated branches and repair after the tree
 .PHONY: cts-partition grt-partition route-partition gds-partition clock-report-partition check-partition-clock report-partition-route
@@ -107,6 +94,18 @@ $(STAMPS)/partition-final.done: $(STAMPS)/partition-grt.done
 	touch $@
 
 route-partition gds-partition: $(STAMPS)/partition-final.done
+
+# LEF and one Liberty view per corner of the routed partition, each corner
+# in a session of its own
+$(STAMPS)/partition-abstract.done: $(STAMPS)/partition-final.done flow/bpa_partition/abstract.tcl $(PARTITION_SDC)
+	for corner in slow typ fast; do \
+	  RESULTS=$(PARTITION_RESULTS) CORNER=$$corner PROJECT_ROOT=$(CURDIR) \
+	    openroad -no_init -exit -threads $(PARTITION_THREADS) flow/bpa_partition/abstract.tcl \
+	    > $(PARTITION_WORK)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+abstract-partition: $(STAMPS)/partition-abstract.done
 
 # insertion and spread, one corner a session
 PARTITION_CLOCK_STAGE ?= 6_final

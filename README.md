@@ -8,28 +8,32 @@ columns, and columns that scroll out are sent as 16-bit magnitudes on a 32-bit
 AXI4-Stream output. The block is a top level `baeza_bpa` with four placements
 of one hardened partition `bpa_partition` and 20 SRAMs.
 
-![Placed top level](runs/baeza_bpa_place.png)
+![Routed top level](runs/baeza_bpa_route.png)
 
-The design is not signed off. Both levels are placed; clock trees, routing,
-GDS and the full sign-off are the next stage.
+The design is not signed off. Both levels are routed to GDS. The partition
+passes every sign-off check that has reported so far (`runs/signoff_first_pass.rst`),
+and the top's first sign-off pass leaves the misses listed in `tb/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, partition, slow corner with OCV | 8.474 ns | +0.488 ns setup slack, placed, ideal clock | `runs/partition_place.rst` | de03f9f |
-| Core clock, top, slow corner with OCV | 8.474 ns | +0.389 ns setup slack, placed with scan flops, partition abstract (estimate) | `runs/top_place.rst` | 1155760 |
+| Core clock, partition, slow corner with OCV | 8.474 ns | +0.218 ns setup slack, routed, sign-off | `runs/partition_route.rst` | 9f557e0 |
+| Hold, partition, every corner | 0 ns | +0.009 ns at the fast corner, sign-off | `runs/partition_route.rst` | 9f557e0 |
+| Core clock, top, slow corner with OCV | 8.474 ns | +0.679 ns setup slack, routed, sign-off on the partition's views | `runs/signoff_first_pass.rst` | files changed during the run, see its record |
+| Hold, top, `func` and `shift` | 0 ns | +0.088 ns in `func`, -0.553 ns in `shift` (open) | `runs/signoff_first_pass.rst` | files changed during the run, see its record |
+| Partition clock insertion and spread | 2.4 ns, 0.25 ns | 1.79 ns, 0.17 ns | `runs/partition_route.rst` | 9f557e0 |
+| Top clock skew, `clk` and `reg_clk` | at most 0.7 ns | 0.496 ns and 0.871 ns (open), flow report | `runs/signoff_first_pass.rst` | files changed during the run, see its record |
+| Clock insertion, whole chip | at most 5.1 ns | 3.11 ns at the top's report, flat check not run yet | `runs/signoff_first_pass.rst` | files changed during the run, see its record |
+| Trunk width | twice the minimum | met on every trunk segment | `make check-trunk` | files changed during the run, see its record |
 | Sustained update rate | at least 80% of 4 x LANES a cycle | 97.0% (704 cycles a chirp, LANES = 3) | bench run `test=workload` | d379db1 |
-| Starting utilization, partition | 52% | 52.14% | `runs/partition_place.rst` | de03f9f |
 | Channels between partitions | at most 30 um | 29.79 um | `runs/top_place.rst` | 3293bc0 |
 | Cells, four partitions and top | about 81,000 planned | 95,886 at synthesis | `runs/first_synthesis.rst` | fced884 |
-| Mutants caught, top | 26 of 30 and 14 of 20 | 23 of 30 and 14 of 20 (open) | `tb/pending` | d379db1 |
-| Line and branch coverage, top | 90% | passed | `signoff run --only coverage` | 302cedd |
-| Clock insertion | at most 5.1 ns | not built yet | | |
-| Clock skew | at most 0.7 ns | not built yet | | |
-| Static IR drop | 1.0% top, 0.6% partition | not run yet | | |
-| Current density | under 60% of the DC limit | not run yet | | |
-| Hold, fast corner | 0 ns | -0.23 to -0.25 ns before the clock tree | `runs/index.rst` | de03f9f |
+| Mutants caught, partition | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `signoff run --only mutants` | 5361093 |
+| Mutants caught, top | 26 of 30 and 14 of 20 | 23 of 30 and 14 of 20 (open) | `tb/pending` | 5361093 |
+| Line and branch coverage, top | 90% | 99.7% and 99.1% | `signoff run --only coverage` | a43855f |
+| Static IR drop, partition | 0.6% | passed, supply over every TopMetal1 pin | `runs/signoff_first_pass.rst` | 9f557e0 |
+| Static IR drop, top, and current density | 1.0%, 60% of the DC limit | not run on the routed top yet | | |
 
 ## Layout
 
@@ -41,7 +45,7 @@ GDS and the full sign-off are the next stage.
 | `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
 | `flow/` | OpenROAD-flow-scripts configurations and hook scripts of both levels |
 | `designs/`, `signoff/` | sign-off descriptions, configurations and the specification's limits |
-| `scripts/` | the floorplan check and the sine table generator |
+| `scripts/` | floorplan checks, the own sign-off checks (scan shift, four-state reset, flat timing, clock tree, final floorplan, trunk, current density) with their self-tests, and the sine table generator |
 | `doc/` | specification, interface, implementation plan, integration notes, design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tests/cases/` | the project's own stimulus files with the model's expected output |
@@ -60,10 +64,23 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the model's self-test and cycle estimate, `signoff run --only
-lock,design,bench,mutants` on both levels, both levels through placement with
-their floorplan checks, and the early sign-off of both placed levels. `make place-partition` and
-`make place-top` build the placed levels. Results go to `build/`.
+lock,design,bench,coverage,mutants` on both levels, the partition to its
+routed timing views, the top through placement, the floorplan checks of both
+levels, and the early sign-off of both placed levels. Results go to `build/`.
+
+The main flow targets are listed below. Each stage reruns only when the
+content of its inputs changes.
+
+| Target | Result |
+|---|---|
+| `make gds-partition` | the partition routed, with its GDS, netlist and parasitics |
+| `make abstract-partition` | the partition's LEF and one Liberty view per corner, from the routed database |
+| `make gds-top` | the top routed with the partitions' views, its GDS with theirs merged, and its own views |
+| `make signoff` | both levels to GDS, `signoff run` on each level in `func`, `shift` and `mbist`, then the own checks; `RECORD=1` renews `runs/signoff.csv` |
+| `make selftest-scan selftest-xprop phys-selftests` | each own check run on a damaged input, passing only when the check fails |
 
 ## Open items
 
-Open items stand in `tb/pending` and `signoff/pending` with their figures.
+Open items stand in `tb/pending` with their figures. Rows keyed by a make
+target (for example `check-clock-tree`) are misses of the project's own
+checks.
