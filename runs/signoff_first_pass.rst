@@ -64,9 +64,25 @@ misses hold in ``shift`` mode behind a reg_clk tree that spreads over
 0.87 ns, and five of its flops see a 275 ps clock slew at the typical corner.
 The clk tree meets its 0.7 ns skew limit in the flow's report (0.496 ns).
 
+The scan shift simulation (``make check-scan`` on the sign-off exports of
+both levels, 8 minutes) traces all ten chains, 2,981 and 2,980 flops through
+each partition and 1,315 on chains 8 and 9 with two lockup latches on chain 9,
+matches the flow's chain listing, and shifts 200 to 1,866 bits through each
+with no mismatch. The four-state reset simulation (``make check-xprop``)
+finds every control output known after reset at both levels, ``scan_out``
+included.
+
+.. code-block:: text
+
+   chain 9: 1315 flops, 2 lockup latches, first u_reg_port.access_write$_DFFE_PP_, last u_broadcast.bin_q[8]$_DFF_P_
+   chain 9: 1315 flops, 1866 bits compared, 0 mismatches, 0 unknown
+   CHECK scan PASS
+   CHECK xprop PASS
+
 The trunk check passes on the final top (12 trunk nets, 7,557 um, every
 segment at twice the minimum width outside 22 pin-access pieces), and the
 final floorplan check passes on both levels. Not run in this pass: the top's
 DRC, LVS, IR, power, gate-level simulation and equivalence, the flat timing
 and chip-wide clock check (the ``--only`` export keeps no parasitics), the
-current-density check on the top, and ``make signoff`` as one command.
+current-density check on the top, and ``make signoff`` as one command. The partition's DRC was still running
+when this record was written.
