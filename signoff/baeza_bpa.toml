@@ -38,8 +38,8 @@ lib = { slow = "$partition/bpa_partition_slow.lib", typical = "$partition/bpa_pa
 # the supply enters only at the five taps of each rail on TopMetal2
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 761.76, 2974.98], ["TopMetal2", 2285.28, 2974.98], ["TopMetal2", 3808.80, 2974.98], ["TopMetal2", 1523.52, 15.00], ["TopMetal2", 3047.04, 15.00]]
-sources.VSS = [["TopMetal2", 861.76, 2974.98], ["TopMetal2", 2385.28, 2974.98], ["TopMetal2", 3908.80, 2974.98], ["TopMetal2", 1623.52, 15.00], ["TopMetal2", 3147.04, 15.00]]
+sources.VDD = [["TopMetal2", 762.32, 2974.98], ["TopMetal2", 2286.96, 2974.98], ["TopMetal2", 3811.60, 2974.98], ["TopMetal2", 1524.64, 15.00], ["TopMetal2", 3049.28, 15.00]]
+sources.VSS = [["TopMetal2", 862.32, 2974.98], ["TopMetal2", 2386.96, 2974.98], ["TopMetal2", 3911.60, 2974.98], ["TopMetal2", 1624.64, 15.00], ["TopMetal2", 3149.28, 15.00]]
 
 # chains 8 and 9 are stitched on the placed database, from the RTL's scan ports
 [[inserted]]
