@@ -130,10 +130,10 @@ Stages of run 4
      - +0.017
      - 55.46% utilization
    * - Sign-off
-     - about 50 min
+     - 2 h, drc 111 min
      - +0.218
      - +0.009
-     - every check run
+     - 28 checks pass, record missing
 
 .. code-block:: text
 
@@ -144,6 +144,25 @@ Stages of run 4
    Total          1228713        255084           20.76%             0 /  0 /  0
    Took 711 seconds: detailed_route ...
    [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off
+--------
+
+Sign-off was run whole on run 4 (``signoff run signoff/bpa_partition.toml``).
+Every check passed except ``record``, because ``runs/signoff.csv`` has no row
+for the partition yet. The DRC took 111 minutes, most of it in the latch-up
+deck, and density was not checked.
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 179 s
+   PASS  slack        63 of 63 items passed, 181 s
+   PASS  clocks       15 of 15 items passed, 269 s
+   PASS  routing      6 of 6 items passed, 283 s
+   PASS  drc          3 of 3 items passed, 6675 s
+   ERROR record       0 of 1 items passed, 0 s
+   figures: ... setup_slack_ns=0.21765 hold_slack_ns=0.009344 ...
+   SIGNOFF FAIL bpa_partition (not signed off): 28 passed; failed: record
 
 Not checked here
 ----------------

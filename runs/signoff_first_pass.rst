@@ -47,7 +47,9 @@ the run is to be repeated from one commit.
    bpa_partition: PASS for lock, design, size, structure, equiv, bench,
    antenna, placement, coverage, crossings, parasitics, electrical, slack,
    corners, grid, constrained, clocks, exceptions, sdc, routing, macros,
-   gatesim, power, rtl, mutants, ir, lvs
+   gatesim, power, rtl, mutants, ir, lvs, drc
+   ERROR record: runs/signoff.csv has no row for bpa_partition
+   SIGNOFF FAIL bpa_partition (not signed off): 28 passed; failed: record
 
    baeza_bpa (--only): FAIL structure, crossings, slack, clocks, constrained
    figures: setup_slack_ns=0.6792 hold_slack_ns=-0.55313
@@ -84,5 +86,6 @@ segment at twice the minimum width outside 22 pin-access pieces), and the
 final floorplan check passes on both levels. Not run in this pass: the top's
 DRC, LVS, IR, power, gate-level simulation and equivalence, the flat timing
 and chip-wide clock check (the ``--only`` export keeps no parasitics), the
-current-density check on the top, and ``make signoff`` as one command. The partition's DRC was still running
-when this record was written.
+current-density check on the top, and ``make signoff`` as one command. The partition's whole run ended after about two hours, 111 minutes of it
+DRC, with 28 checks passed, DRC among them, and only ``record`` failed,
+since ``runs/signoff.csv`` has no row for the partition yet.

@@ -11,7 +11,7 @@ of one hardened partition `bpa_partition` and 20 SRAMs.
 ![Routed top level](runs/baeza_bpa_route.png)
 
 The design is not signed off. Both levels are routed to GDS. The partition
-passes every sign-off check that has reported so far (`runs/signoff_first_pass.rst`),
+passes every sign-off check but the record, which waits for a run with `--record` (`runs/signoff_first_pass.rst`),
 and the top's first sign-off pass leaves the misses listed in `tb/pending`.
 
 ## Targets and results
