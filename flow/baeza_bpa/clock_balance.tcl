@@ -118,13 +118,14 @@ foreach group $::groups {
   utl::info FLW 943 [format "%s: %d sinks at %.3f ns" [get_full_name $input] [llength $pins] [mean_arrival $pins]]
 }
 # reg_clk too, since shift mode runs both clocks in phase
-set register_tap $::env(TOP_REGISTER_TAP_CELL)
-set register_pins [lmap iterm [sinks [[[$block findInst $register_tap] findITerm X] getNet]] {pin $iterm}]
-while {[mean_arrival $register_pins reg_clk] < $target - $tolerance && $added < 400} {
-  delay [get_pins $register_tap/A] $added
-  incr added
+foreach register_tap $::env(TOP_REGISTER_TAP_CELLS) {
+  set register_pins [lmap iterm [sinks [[[$block findInst $register_tap] findITerm X] getNet]] {pin $iterm}]
+  while {[mean_arrival $register_pins reg_clk] < $target - $tolerance && $added < 400} {
+    delay [get_pins $register_tap/A] $added
+    incr added
+  }
+  utl::info FLW 945 [format "%s: %d sinks at %.3f ns" $register_tap [llength $register_pins] [mean_arrival $register_pins reg_clk]]
 }
-utl::info FLW 945 [format "reg_clk: %d sinks at %.3f ns" [llength $register_pins] [mean_arrival $register_pins reg_clk]]
 while {[partition_arrival] < $target - $tolerance && $added < 400} {
   delay [get_pins $::env(TOP_H_ROOT)/A] $added
   incr added

@@ -135,27 +135,65 @@ set ::env(TOP_OWN_TAP_CELLS) [lmap net $tap_nets {string range $net 0 end-2}]
 set ::env(TOP_H_ROOT) clk_h_root_0
 set ::env(TOP_OWN_ROOT) clk_own_0
 
-# reg_clk: a trunk from the spine's edge above its pin to the middle of its
-# registers, and a tap there
+# reg_clk: a trunk from its pin to each group of its registers, ending in a
+# tap there. The placer leaves some of them in the margins and channels next
+# to the register pins, so registers within 300 um of a group's first member
+# form one group. The trunk keeps to the south margin, and reaches the spine
+# through the central channel or the east margin, since it cannot cross a
+# partition.
 set register_net [[$block findBTerm reg_clk] getNet]
-set register_sinks [$register_net getITerms]
-set sum_x 0.0
-set sum_y 0.0
-foreach iterm $register_sinks {
+set groups {}
+foreach iterm [$register_net getITerms] {
   set box [[$iterm getInst] getBBox]
-  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $::top_dbu}]
-  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $::top_dbu}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::top_dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::top_dbu}]
+  set found -1
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] first_x first_y
+    if {abs($x - $first_x) + abs($y - $first_y) <= 300.0} {
+      set found $index
+      break
+    }
+  }
+  if {$found < 0} {
+    lappend groups [list $x $y [list $iterm]]
+  } else {
+    set group [lindex $groups $found]
+    lset groups $found 2 [concat [lindex $group 2] [list $iterm]]
+  }
   $iterm disconnect
 }
-set sink_x [expr {$sum_x / [llength $register_sinks]}]
-set sink_y [expr {$sum_y / [llength $register_sinks]}]
 set entry [lindex [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBoxes] 0]
 set entry_x [expr {([$entry xMin] + [$entry xMax]) / 2.0 / $::top_dbu}]
-set entry_y [expr {$::top_spine_south + 5.0}]
+set entry_y [expr {[$entry yMax] / double($::top_dbu) + 5.0}]
 set register_trunk [chain $register_net reg_clk_entry [list [list $entry_x $entry_y]]]
-set register_tap [chain $register_trunk reg_clk_trunk [path [list [list $entry_x $entry_y] [list $entry_x $sink_y] [list $sink_x $sink_y]]]]
-foreach iterm $register_sinks { $iterm connect $register_tap }
-set ::env(TOP_REGISTER_TAP_CELL) [string range [$register_tap getName] 0 end-2]
+set channel_x [expr {($::top_channel_west + $::top_channel_east) / 2.0}]
+set margin_x [expr {$::top_width - $::top_west / 2.0}]
+set register_taps {}
+set index 0
+foreach group $groups {
+  set sinks [lindex $group 2]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $::top_dbu}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $::top_dbu}]
+  }
+  set sink_x [expr {$sum_x / [llength $sinks]}]
+  set sink_y [expr {$sum_y / [llength $sinks]}]
+  if {$sink_y < $::top_south} {
+    set legs [list [list $entry_x $entry_y] [list $sink_x $entry_y] [list $sink_x $sink_y]]
+  } else {
+    set corridor [expr {abs($entry_x - $channel_x) + abs($channel_x - $sink_x) <
+                        abs($entry_x - $margin_x) + abs($margin_x - $sink_x) ? $channel_x : $margin_x}]
+    set legs [list [list $entry_x $entry_y] [list $corridor $entry_y] [list $corridor $sink_y] [list $sink_x $sink_y]]
+  }
+  set tap [chain $register_trunk reg_clk_[incr index] [path $legs]]
+  foreach iterm $sinks { $iterm connect $tap }
+  lappend register_taps $tap
+}
+set ::env(TOP_REGISTER_TAP_CELLS) [lmap tap $register_taps {string range [$tap getName] 0 end-2}]
 
 # twice the minimum width and spacing on the trunks and both H
 create_ndr -name clock_trunk \
@@ -168,8 +206,8 @@ foreach net [concat [list $root] $::trunk_nets] {
 detailed_placement
 foreach inst $::trunk_insts { $inst setPlacementStatus FIRM }
 
-# the tree builder serves the columns and the reg_clk tap
-set ::env(CTS_ARGS) [list -clk_nets [concat $tap_nets [$register_tap getName]] \
+# the tree builder serves the columns and the reg_clk taps
+set ::env(CTS_ARGS) [list -clk_nets [concat $tap_nets [lmap tap $register_taps {$tap getName}]] \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -repair_clock_nets]
 utl::info FLW 922 "trunk and both H: [llength $::trunk_insts] buffers, [llength $tap_nets] columns"

@@ -8,3 +8,10 @@ set_false_path -from [get_ports {test_mode bist_mode}]
 # scan_en changes only at the 20 MHz shift rate, so its fan-out to every scan
 # flop is bounded by the 50 ns shift period less the port's 40% budget
 set_max_delay 30.0 -from [get_ports scan_en]
+
+# Shift mode runs clk and reg_clk in phase from the tester, so the paths
+# between them need hold repair, which the functional constraints leave out.
+# With the hold exceptions taken off, hold between them is checked against the
+# common rising edge, as in shift mode.
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]

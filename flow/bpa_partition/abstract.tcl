@@ -25,6 +25,11 @@ set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $::env(PROJECT_ROOT)/constraints/bpa_partition_func.sdc
 read_spef $results/6_final.spef
+# The test controls are left free, so that the view keeps the arcs of every
+# mode: the scan path into scan_in and out of scan_out through the chain's
+# last AND with scan_en, and the memory test path behind bist_mode. The top
+# holds them by case analysis in each of its modes.
+unset_case_analysis [get_ports {scan_en bist_mode}]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
