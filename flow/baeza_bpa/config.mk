@@ -70,6 +70,7 @@ export TOP_TM2_PITCH = 80.0
 export TOP_TM2_OFFSET = 60.0
 export TOP_TAP_SIZE = 30.0
 export TOP_TAP_STEP = 100.0
+export TOP_TAP_DEPTH = 100.0
 
 # placement
 export PLACE_DENSITY = 0.60

@@ -43,8 +43,15 @@ proc overlaps {box x1 y1 x2 y2} {
   expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}
 }
 
-# each tap runs as a stub to its rail's first strap, and the other rail's straps
-# are cut around the stub
+# Each tap runs as a stub across the partition row and into the spine, to its
+# rail's first strap there, and the other rail's straps are cut around the stub.
+# Stubs that ended on the edge strap fed the die only through the margins, and
+# the spine dropped by 92%, since sign-off's IR model joins a partition's straps
+# only through the partition itself.
+source $::env(FLOW_DIR)/outline.tcl
+set depth [expr {$::env(TOP_TAP_DEPTH) * $dbu}]
+set spine_north [expr {$::top_spine_north * $dbu}]
+set spine_south [expr {$::top_spine_south * $dbu}]
 foreach tap $taps {
   lassign $tap net edge x
   set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
@@ -53,10 +60,10 @@ foreach tap $taps {
   set reach {}
   foreach box [straps $net] {
     if {[$box xMin] > $x1 || [$box xMax] < $x2} continue
-    if {$edge eq "north" && ($reach eq "" || [$box yMin] > $reach)} { set reach [$box yMin] }
-    if {$edge eq "south" && ($reach eq "" || [$box yMax] < $reach)} { set reach [$box yMax] }
+    if {$edge eq "north" && [$box yMin] <= $spine_north - $depth && ($reach eq "" || [$box yMin] > $reach)} { set reach [$box yMin] }
+    if {$edge eq "south" && [$box yMax] >= $spine_south + $depth && ($reach eq "" || [$box yMax] < $reach)} { set reach [$box yMax] }
   }
-  if {$reach eq ""} { utl::error FLW 910 "no $net strap under the tap at x [expr {$x / $dbu}]" }
+  if {$reach eq ""} { utl::error FLW 910 "no $net strap in the spine below the tap at x [expr {$x / $dbu}]" }
   if {$edge eq "north"} {
     set y1 $reach
     set y2 $height
