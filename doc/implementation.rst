@@ -132,7 +132,12 @@ The supply enters on TopMetal2 through five taps per rail: on the north edge
 at 1/6, 1/2 and 5/6 of the width and on the south edge at 1/3 and 2/3. Each
 tap is a 30 um square, and each VSS tap lies 100 um east of its VDD tap.
 TopMetal2 straps run east to west and drop onto the partitions' and the top's
-TopMetal1 straps.
+TopMetal1 straps. Each tap continues as a TopMetal2 stub of the tap's width
+across the partition row and 100 um into the spine, where it meets the first
+strap of its own rail. The other rail's straps are cut 5 um clear of the stub.
+With stubs that stopped at the edge strap, the die was fed only through the
+TopMetal1 straps of the margins and the channel, and the spine dropped by 92%
+in sign-off's IR check.
 
 The static IR limit of 2% at 1.25 times the peak workload's power is 1.6% at
 the workload's own power, since the drop scales with current. It is shared as
@@ -168,7 +173,10 @@ workload current.
      - 10.0 mA a cut
      - 6.0 mA a cut
 
-Because the taps are on the north and south edges only, north-south current
-runs in the partitions' TopMetal1 straps, which neither level's own run sees in
+North-south current runs in the stubs and in the partitions' TopMetal1
+straps. Sign-off's IR check at the top joins a partition's straps only through
+the partition itself, and drawing those straps into the top's grid did not
+change its figure, so neither level's own run sees the current in them in
 full. A flat static IR and current-density run on the merged grids, with every
-instance current and the supply only at the taps, is held to 1.6% and 60%.
+instance current and the supply only at the taps, is to be held to 1.6% and
+60%. It has not been built.

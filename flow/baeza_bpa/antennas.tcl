@@ -41,3 +41,9 @@ utl::info FLW 950 "antenna diodes beside $inputs partition inputs and $gates gat
 global_connect
 detailed_placement
 check_placement -verbose
+
+# The central channel carries the test pins and a reg_clk trunk upright, and
+# with the floorplan's 30% reserve one of its cells at the south edge
+# overflowed on Metal4. The vertical layers keep 15% there.
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal4 0.15
