@@ -169,9 +169,17 @@ set entry_y [expr {[$entry yMax] / double($::top_dbu) + 5.0}]
 set register_trunk [chain $register_net reg_clk_entry [list [list $entry_x $entry_y]]]
 set channel_x [expr {($::top_channel_west + $::top_channel_east) / 2.0}]
 set margin_x [expr {$::top_width - $::top_west / 2.0}]
+
+# The entry buffer would drive one chain a group, over the fanout limit of 8,
+# so the groups hang on splitters beside it, eight groups to each.
+set heads {}
+for {set batch 0} {$batch * 8 < [llength $groups]} {incr batch} {
+  lappend heads [chain $register_trunk reg_clk_split_$batch [list [list [expr {$entry_x - 15.0 * $batch}] $entry_y]]]
+}
 set register_taps {}
 set index 0
 foreach group $groups {
+  set head [lindex $heads [expr {$index / 8}]]
   set sinks [lindex $group 2]
   set sum_x 0.0
   set sum_y 0.0
@@ -189,7 +197,7 @@ foreach group $groups {
                         abs($entry_x - $margin_x) + abs($margin_x - $sink_x) ? $channel_x : $margin_x}]
     set legs [list [list $entry_x $entry_y] [list $corridor $entry_y] [list $corridor $sink_y] [list $sink_x $sink_y]]
   }
-  set tap [chain $register_trunk reg_clk_[incr index] [path $legs]]
+  set tap [chain $head reg_clk_[incr index] [path $legs]]
   foreach iterm $sinks { $iterm connect $tap }
   lappend register_taps $tap
 }
