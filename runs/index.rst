@@ -63,12 +63,22 @@ standard cells and macros over the core.
      - 0
      - 0 from the router, deck not run
      - 77% with the partitions as macros
+   * - :doc:`signoff_second_pass`
+     - ``baeza_bpa``
+     - GDS and timing views
+     - +0.900 (sign-off)
+     - 0.000
+     - +0.083 (sign-off)
+     - 0
+     - 0 from the router, deck run not ended
+     - 76.99% with the partitions as macros
 
 Slack in the later rows is read with the built tree and extracted
 parasitics. The partition's figures are sign-off's (``signoff run``, every
 mode and corner). The top's figures in :doc:`top_route` rest on the
 partition's placement-stage views and are estimates. The top's run on the
-routed partition views and its sign-off are recorded in :doc:`signoff_first_pass`.
+routed partition views and its sign-off are recorded in :doc:`signoff_first_pass`,
+and the rebuilt top and both levels' second sign-off pass in :doc:`signoff_second_pass`.
 
 A first trial of the partition's clock tree and routing, made outside
 ``make`` with the stock tree, is recorded in :doc:`partition_cts_trial`

@@ -11,8 +11,9 @@ of one hardened partition `bpa_partition` and 20 SRAMs.
 ![Routed top level](runs/baeza_bpa_route.png)
 
 The design is not signed off. Both levels are routed to GDS. The partition
-passes every sign-off check but the record, which waits for a run with `--record` (`runs/signoff_first_pass.rst`),
-and the top's first sign-off pass leaves the misses listed in `tb/pending`.
+passes a whole sign-off run. The top's second pass leaves a fanout miss on
+the reg_clk trunk, whose fix is in the flow, and its DRC run had not ended
+(`runs/signoff_second_pass.rst`, open items in `tb/pending`).
 
 ## Targets and results
 
@@ -20,12 +21,12 @@ and the top's first sign-off pass leaves the misses listed in `tb/pending`.
 |---|---|---|---|---|
 | Core clock, partition, slow corner with OCV | 8.474 ns | +0.218 ns setup slack, routed, sign-off | `runs/partition_route.rst` | 9f557e0 |
 | Hold, partition, every corner | 0 ns | +0.009 ns at the fast corner, sign-off | `runs/partition_route.rst` | 9f557e0 |
-| Core clock, top, slow corner with OCV | 8.474 ns | +0.679 ns setup slack, routed, sign-off on the partition's views | `runs/signoff_first_pass.rst` | files changed during the run, see its record |
-| Hold, top, `func` and `shift` | 0 ns | +0.088 ns in `func`, -0.553 ns in `shift` (open) | `runs/signoff_first_pass.rst` | files changed during the run, see its record |
+| Core clock, top, slow corner with OCV | 8.474 ns | +0.900 ns setup slack, routed, sign-off on the partition's views; +0.218 ns flat | `runs/signoff_second_pass.rst` | ce97c84 |
+| Hold, top, every mode | 0 ns | +0.083 ns sign-off; +0.013 ns flat at the fast corner | `runs/signoff_second_pass.rst` | ce97c84 |
 | Partition clock insertion and spread | 2.4 ns, 0.25 ns | 1.79 ns, 0.17 ns | `runs/partition_route.rst` | 9f557e0 |
-| Top clock skew, `clk` and `reg_clk` | at most 0.7 ns | 0.496 ns and 0.871 ns (open), flow report | `runs/signoff_first_pass.rst` | files changed during the run, see its record |
-| Clock insertion, whole chip | at most 5.1 ns | 3.11 ns at the top's report, flat check not run yet | `runs/signoff_first_pass.rst` | files changed during the run, see its record |
-| Trunk width | twice the minimum | met on every trunk segment | `make check-trunk` | files changed during the run, see its record |
+| Top clock skew, `clk` and `reg_clk` | at most 0.7 ns | 0.618 ns and 0.494 ns, flat over every sink | `runs/signoff_second_pass.rst` | ce97c84 |
+| Clock insertion, whole chip | at most 5.1 ns | 3.31 ns, flat | `runs/signoff_second_pass.rst` | ce97c84 |
+| Trunk width | twice the minimum | met on every trunk segment | `make check-trunk` | ce97c84 |
 | Sustained update rate | at least 80% of 4 x LANES a cycle | 97.0% (704 cycles a chirp, LANES = 3) | bench run `test=workload` | d379db1 |
 | Channels between partitions | at most 30 um | 29.79 um | `runs/top_place.rst` | 3293bc0 |
 | Cells, four partitions and top | about 81,000 planned | 95,886 at synthesis | `runs/first_synthesis.rst` | fced884 |
@@ -33,7 +34,7 @@ and the top's first sign-off pass leaves the misses listed in `tb/pending`.
 | Mutants caught, top | 26 of 30 and 14 of 20 | 23 of 30 and 14 of 20 (open) | `tb/pending` | 5361093 |
 | Line and branch coverage, top | 90% | 99.7% and 99.1% | `signoff run --only coverage` | a43855f |
 | Static IR drop, partition | 0.6% | passed, supply over every TopMetal1 pin | `runs/signoff_first_pass.rst` | 9f557e0 |
-| Static IR drop, top, and current density | 1.0%, 60% of the DC limit | not run on the routed top yet | | |
+| Static IR drop, top, and current density | 1.0%, 60% of the DC limit | 0.489% VDD, 0.416% VSS; worst strap 40.5%, worst via 27.6% | `runs/signoff_second_pass.rst` | ce97c84 |
 
 ## Layout
 
