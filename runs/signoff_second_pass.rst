@@ -99,3 +99,20 @@ and each passed.
 Not run in this pass: ``make signoff`` as one command, and the top's DRC to
 its end. The top's mutant score stays at 23 of 30, as listed in
 ``tb/pending``.
+
+Rebuilt top with the reg_clk splitters
+--------------------------------------
+
+The top was rebuilt from the clock tree by ``make gds-top`` at commit
+258cb1c's trunk script (the splitter change), and sign-off was run with
+``--only electrical,slack,clocks,routing,antenna``. Electrical now passes but
+for the removed pending row, and slack, clocks, routing and antenna pass.
+The IR, LVS, own checks and the DRC run above were made on the layout before
+this change, and have not been repeated on it.
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed
+   FAIL  electrical   28 of 29 items passed (only the stale pending row fanout/*)
+   PASS  clocks       24 of 24 items passed
+   figures: setup_slack_ns=0.82189 hold_slack_ns=0.080143

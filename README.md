@@ -11,8 +11,9 @@ of one hardened partition `bpa_partition` and 20 SRAMs.
 ![Routed top level](runs/baeza_bpa_route.png)
 
 The design is not signed off. Both levels are routed to GDS. The partition
-passes a whole sign-off run. The top's second pass leaves a fanout miss on
-the reg_clk trunk, whose fix is in the flow, and its DRC run had not ended
+passes a whole sign-off run. On the top, the second pass's fanout miss on
+the reg_clk trunk is fixed in the rebuilt layout, and its DRC has not been run
+to its end
 (`runs/signoff_second_pass.rst`, open items in `tb/pending`).
 
 ## Targets and results
