@@ -49,13 +49,23 @@ define signoff_step
 	  printf '%-24s exit %s  %s\n' $(1) "$$(cat $(SIGNOFF_STATUS)/$(1).rc)" "$$(grep -h '^SIGNOFF\|^CHECK' $(SIGNOFF_STATUS)/$(1).log | tail -n 1)"
 endef
 
-.PHONY: signoff signoff-levels signoff-own signoff-summary
+.PHONY: signoff signoff-start signoff-partition signoff-top signoff-levels signoff-own signoff-summary
 signoff: signoff-levels signoff-own signoff-summary
 
-signoff-levels: gds-partition abstract-partition gds-top
+signoff-start:
 	@rm -rf $(SIGNOFF_STATUS)
+	@mkdir -p $(SIGNOFF_STATUS)
+
+# The partition's run needs only its own GDS, so under make -j2 it runs beside
+# the top's flow. The top's run follows it, since its levels check reads the
+# partition's report.
+signoff-partition: signoff-start gds-partition
 	$(call signoff_step,bpa_partition,signoff run signoff/bpa_partition.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpa_partition)
+
+signoff-top: signoff-start gds-top signoff-partition
 	$(call signoff_step,baeza_bpa,signoff run signoff/baeza_bpa.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/baeza_bpa)
+
+signoff-levels: signoff-partition signoff-top
 
 signoff-own: signoff-levels
 	$(foreach check,$(OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check))

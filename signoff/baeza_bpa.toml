@@ -11,6 +11,12 @@ synth = "$top/1_2_yosys.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 
+# The kit's main DRC rules only, as a release over 10,000 cells runs them.
+# The extra rules take hours on this die (over 90 minutes of one deck run on
+# the partition alone); they are run on their own, as runs/ records.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/baeza_bpa_func.sdc"]

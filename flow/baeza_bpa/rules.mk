@@ -12,7 +12,7 @@ TOP_PARTITION_VIEWS ?= $(TOP_ROOT)/build/flow/bpa_partition/results/ihp-sg13g2/b
 TOP_PARTITION_TARGET ?= $(STAMPS)/partition-abstract.done
 
 # the platform appends to DONT_USE_CELLS, so the list without the RTL's clock gate goes on the command line
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) \
   DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2"
 

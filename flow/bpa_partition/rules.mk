@@ -4,7 +4,7 @@ PARTITION_THREADS ?= 8
 PARTITION_WORK = $(abspath $(BUILD)/bpa_partition)
 PARTITION_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/bpa_partition/base
 FLOW_DONT_USE := $(shell sed -n 's/^FLOW_DONT_USE = //p' flow/common/common.mk)
-ORFS_PARTITION = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_PARTITION = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/bpa_partition/config.mk \
   WORK_HOME=$(PARTITION_WORK) \
   RTL_DIR=$(abspath $(PARTITION_RTL_DIR)) \
@@ -97,7 +97,10 @@ route-partition gds-partition: $(STAMPS)/partition-final.done
 
 # LEF and one Liberty view per corner of the routed partition, each corner
 # in a session of its own
-$(STAMPS)/partition-abstract.done: $(STAMPS)/partition-final.done flow/bpa_partition/abstract.tcl $(PARTITION_SDC)
+$(STAMPS)/partition-abstract.hash: FORCE
+	$(call input_hash,$@,flow/bpa_partition/abstract.tcl $(PARTITION_SDC),$(PARTITION_THREADS))
+
+$(STAMPS)/partition-abstract.done: $(STAMPS)/partition-final.done $(STAMPS)/partition-abstract.hash
 	for corner in slow typ fast; do \
 	  RESULTS=$(PARTITION_RESULTS) CORNER=$$corner PROJECT_ROOT=$(CURDIR) \
 	    openroad -no_init -exit -threads $(PARTITION_THREADS) flow/bpa_partition/abstract.tcl \
