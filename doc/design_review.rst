@@ -60,7 +60,8 @@ First review
      - All banks are cleared in 512 cycles after ``rst_n`` release, and chirps
        and scrolls wait for it.
      - bench run ``test=reset`` (a full window of retires after a reset);
-       four-state reset simulation (open)
+       four-state reset simulation ``make check-xprop`` on the final netlists
+       of both levels
    * - DR6
      - Early SRAM clocks, unshared derate and the spread inside a partition gave
        about 0.78 ns of skew against the 0.7 ns limit.
@@ -68,27 +69,31 @@ First review
      - No early SRAM clocks. Skew budget of 0.1 ns between partition pins,
        0.25 ns inside a partition and 0.35 ns of derate. SRAM input hold is met
        with delay cells.
-     - flat clock script after the first clock tree (open)
+     - flat clock script ``make check-clock-tree`` on the routed top (skew
+       0.618 ns over every sink); hold repair at both corners
    * - DR7
      - The 103 register and test nets cannot all pass the 30 um channel between
        the southern partitions (about 74 usable tracks).
      - blocks routing
      - Only the 25 test nets use the channel. The 78 register nets run along
        the south and east margins.
-     - the top's first global route (open)
+     - the top's global route, with no overflow and the channel's Metal2
+       and Metal4 kept at 15%
    * - DR8
      - An insertion split of 2.5 + 2.5 ns becomes 5.25 ns with the 5% late
        derate, above 5.1 ns.
      - costs margin
      - 2.4 ns in the top and 2.4 ns in a partition, both derated.
-     - flat clock script (open)
+     - flat clock script (3.31 ns insertion, 1.69 ns of it to the partition
+       pins and at most 1.62 ns inside)
    * - DR9
      - There are 72 SRAM clock pins, not 20. Left off the tree, March C- cannot
        run, and left out of the checks, 52 pins escape the clock limits.
      - breaks function
      - Each port's ``BIST_CLK`` shares the gated clock of its ``CLK``, the
        gates open in ``mbist``, and all 72 pins are sinks.
-     - bench run ``test=bist``; flat clock script (open)
+     - bench run ``test=bist``; flat clock script (72 SRAM clock pins among
+       the sinks)
    * - DR10
      - A partition of 1,980 by 990 um holds only about 4,300 flops at 52%.
      - costs margin
@@ -100,7 +105,7 @@ First review
      - none
      - Not accepted. Port budgets count from the mean clock arrival at the
        registers, so a uniform insertion cancels.
-     - sign-off port budgets and clock checks (open)
+     - sign-off port budgets and clock checks of the routed top
 
 Second review
 -------------
@@ -135,8 +140,8 @@ Second review
      - Budgets count from the mean clock arrival at the port registers, and
        the integration notes require the neighbours' interface registers to be
        clocked at that arrival, with the figure for each corner.
-     - sign-off port budgets; figures in :doc:`integration` after the clock tree
-       (open)
+     - sign-off port budgets of the routed top; mean arrivals for each corner
+       in :doc:`integration`
    * - R3
      - Units took the registers at their own first group, so the partitions of
        one chirp could use two geometries, and a chirp starting between the

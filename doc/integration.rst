@@ -41,8 +41,25 @@ which the SoC's clock tree balances against the macro's clock pin latency.
      - 40% of the period
      - test controller on the south edge
 
-The mean clock arrival at the port registers is given for each corner once the
-clock tree is built.
+The mean clock arrival at the port registers of the routed top, as sign-off
+measures it in ``func`` mode, is given below. Sign-off counts the budgets from
+the register whose arrival lies nearest that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``reg_clk``
+   * - slow, 1.08 V, 125 C
+     - 2.932 ns
+     - 3.025 ns
+   * - typical, 1.20 V, 25 C
+     - 1.871 ns
+     - 1.915 ns
+   * - fast, 1.32 V, -40 C
+     - 1.291 ns
+     - 1.316 ns
 
 Power
 -----

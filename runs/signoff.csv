@@ -3,20 +3,20 @@ baeza_bpa,bench_chirp_cycles,704
 baeza_bpa,bench_lanes,3
 baeza_bpa,bench_steady_end_ns,157626
 baeza_bpa,bench_steady_start_ns,20826
-baeza_bpa,cell_area_um2,382276
+baeza_bpa,cell_area_um2,382319
 baeza_bpa,core_area_um2,1.36414e+07
 baeza_bpa,die_area_um2,1.36759e+07
 baeza_bpa,excepted_endpoints,1826
 baeza_bpa,exceptions,23
-baeza_bpa,hold_slack_ns,0.083385
+baeza_bpa,hold_slack_ns,0.080143
 baeza_bpa,max_delays_ns,8
 baeza_bpa,period_ns,8.474
-baeza_bpa,power_mw,322.511
-baeza_bpa,setup_slack_ns,0.900235
+baeza_bpa,power_mw,322.54
+baeza_bpa,setup_slack_ns,0.821891
 baeza_bpa,sustained_update_pct,96.9697
 baeza_bpa,synth_cells,16211
 baeza_bpa,timed_endpoints,21776
-baeza_bpa,wire_length_um,2.47397e+06
+baeza_bpa,wire_length_um,2.47526e+06
 bpa_partition,bench_chirp_cycles,704
 bpa_partition,bench_lanes,3
 bpa_partition,bench_steady_end_ns,157626
