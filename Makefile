@@ -31,6 +31,7 @@ endif
 # own sign-off scripts
 -include scripts/sim_checks.mk
 -include scripts/phys_checks.mk
+-include scripts/antenna_checks.mk
 
 clean:
 	rm -rf $(BUILD)
@@ -41,7 +42,8 @@ clean:
 SIGNOFF_OUT = build/signoff
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
 SIGNOFF_FLAGS = $(if $(RECORD),--record)
-OWN_CHECKS = check-scan check-xprop check-flat-timing check-clock-tree check-final-floorplan check-trunk check-current-density
+OWN_CHECKS = check-scan check-xprop check-flat-timing check-clock-tree check-final-floorplan check-trunk check-current-density \
+  check-flat-ir check-antenna-strict
 
 define signoff_step
 	@mkdir -p $(SIGNOFF_STATUS)

@@ -8,7 +8,7 @@ PHYS_EXPORTS = --top $(TOP_SO) --partition $(PART_SO)
 PHYS_SELFTEST = $(PYTHON_EXE) scripts/phys_selftest.py --out $(PHYS_OUT)/selftest $(PHYS_EXPORTS) \
   --top-odb $(TOP_FINAL_ODB) --partition-odb $(PART_FINAL_ODB)
 
-PHYS_CHECKS = check-flat-timing check-clock-tree check-final-floorplan check-trunk check-current-density
+PHYS_CHECKS = check-flat-timing check-clock-tree check-final-floorplan check-trunk check-current-density check-flat-ir
 PHYS_SELFTESTS = $(patsubst check-%,selftest-%,$(PHYS_CHECKS))
 
 .PHONY: phys-checks phys-selftests $(PHYS_CHECKS) $(PHYS_SELFTESTS)
@@ -39,6 +39,11 @@ check-trunk:
 
 check-current-density:
 	$(PYTHON_EXE) scripts/check_current_density.py $(PHYS_EXPORTS) --out $(PHYS_OUT)/current_density
+
+# static IR and current density of both levels' grids merged, fed only at the taps
+check-flat-ir:
+	OPENBLAS_NUM_THREADS=4 $(PYTHON_EXE) scripts/flat_ir.py $(PHYS_EXPORTS) --top-def $(TOP_FINAL_ODB:.odb=.def) \
+	  --partition-def $(PART_FINAL_ODB:.odb=.def) --out $(PHYS_OUT)/flat_ir
 
 # each builds a bad input under $(PHYS_OUT)/selftest and passes only if the check fails as expected
 $(PHYS_SELFTESTS): selftest-%:

@@ -7,6 +7,7 @@ import re
 import shutil
 import subprocess
 import sys
+import tomllib
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 SCRIPTS = os.path.join(ROOT, "scripts")
@@ -313,8 +314,55 @@ def current_density(args):
            os.path.join(out, "current_density.log"))
 
 
+def flat_ir(args):
+    out = fresh(os.path.join(args.out, "flat_ir"))
+    top_def = os.path.splitext(args.top_odb)[0] + ".def"
+    partition_def = os.path.splitext(args.partition_odb)[0] + ".def"
+    config = os.path.join(ROOT, "signoff", "baeza_bpa.toml")
+    if not require(top_def, partition_def, config):
+        return
+
+    # every VDD tap 100 um beyond its die edge
+    with open(config, "rb") as handle:
+        sources = tomllib.load(handle)["power"]["sources"]
+    middle = sum(y for _, _, y in sources["VDD"]) / len(sources["VDD"])
+    moved = [[layer, x, y + (100.0 if y > middle else -100.0)] for layer, x, y in sources["VDD"]]
+    bad_config = os.path.join(out, "baeza_bpa.toml")
+    with open(bad_config, "w") as handle:
+        handle.write("[power]\n")
+        for net, points in (("VDD", moved), ("VSS", sources["VSS"])):
+            handle.write(f"sources.{net} = [" + ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in points) + "]\n")
+
+    # the partition's VSS straps on TopMetal1 removed
+    bad_partition = os.path.join(out, "partition.def")
+    removed = 0
+    with open(partition_def) as source, open(bad_partition, "w") as target:
+        section = net = None
+        for line in source:
+            words = line.split()
+            if words[:1] in (["SPECIALNETS"], ["END"]):
+                section = words[0] if words[0] == "SPECIALNETS" else None
+            elif section and words[:1] == ["-"]:
+                net = words[1]
+            elif section and net == "VSS" and words[:2] == ["NEW", "TopMetal1"] and line.count("(") == 2:
+                removed += 1
+                continue
+            target.write(line)
+    if not removed:
+        fail(f"{partition_def} has no VSS strap on TopMetal1 to remove")
+        return
+
+    command = [PYTHON, os.path.join(SCRIPTS, "flat_ir.py"), "--top", args.top, "--partition", args.partition,
+               "--top-def", top_def, "--partition-def", bad_partition, "--config", bad_config,
+               "--out", os.path.join(out, "run")]
+    expect("taps off the die and partition straps removed", command,
+           [r"VDD tap at \([\d.]+, -?[\d.]+\) touches no TopMetal2 wire of VDD",
+            r"VSS: \d+ load nodes have no path to a tap"],
+           os.path.join(out, "flat_ir.log"))
+
+
 CASES = {"flat-timing": flat_timing, "clock-tree": clock_tree, "final-floorplan": final_floorplan,
-         "trunk": trunk, "current-density": current_density}
+         "trunk": trunk, "current-density": current_density, "flat-ir": flat_ir}
 
 
 def main():
