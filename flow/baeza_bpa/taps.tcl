@@ -52,16 +52,35 @@ source $::env(FLOW_DIR)/outline.tcl
 set depth [expr {$::env(TOP_TAP_DEPTH) * $dbu}]
 set spine_north [expr {$::top_spine_north * $dbu}]
 set spine_south [expr {$::top_spine_south * $dbu}]
+set row_north [expr {($::top_spine_north + $::top_partition_height) * $dbu}]
+set row_south [expr {$::top_south * $dbu}]
 foreach tap $taps {
   lassign $tap net edge x
   set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
   set x1 [expr {$x - $size / 2}]
   set x2 [expr {$x1 + $size}]
+
+  # An outer stub with no tap of the other rail beyond it stops on its rail's
+  # first strap over the partition row. Cut across the row, the other rail's
+  # straps beyond it would reach a tap only through the partitions' Metal1
+  # rails, which the flat IR check read at 145% of the DC limit.
+  set beyond 0
+  foreach entry $taps {
+    lassign $entry other_net other_edge other_x
+    if {$other_net ne $other || $other_edge ne $edge} continue
+    if {($net eq "VDD" && $other_x < $x) || ($net eq "VSS" && $other_x > $x)} { set beyond 1 }
+  }
+
   set reach {}
   foreach box [straps $net] {
     if {[$box xMin] > $x1 || [$box xMax] < $x2} continue
-    if {$edge eq "north" && [$box yMin] <= $spine_north - $depth && ($reach eq "" || [$box yMin] > $reach)} { set reach [$box yMin] }
-    if {$edge eq "south" && [$box yMax] >= $spine_south + $depth && ($reach eq "" || [$box yMax] < $reach)} { set reach [$box yMax] }
+    if {$beyond} {
+      if {$edge eq "north" && [$box yMin] <= $spine_north - $depth && ($reach eq "" || [$box yMin] > $reach)} { set reach [$box yMin] }
+      if {$edge eq "south" && [$box yMax] >= $spine_south + $depth && ($reach eq "" || [$box yMax] < $reach)} { set reach [$box yMax] }
+    } else {
+      if {$edge eq "north" && [$box yMax] <= $row_north && ($reach eq "" || [$box yMin] > $reach)} { set reach [$box yMin] }
+      if {$edge eq "south" && [$box yMin] >= $row_south && ($reach eq "" || [$box yMax] < $reach)} { set reach [$box yMax] }
+    }
   }
   if {$reach eq ""} { utl::error FLW 910 "no $net strap in the spine below the tap at x [expr {$x / $dbu}]" }
   if {$edge eq "north"} {
