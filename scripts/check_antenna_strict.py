@@ -82,6 +82,8 @@ def main():
     parser.add_argument("--timeout", type=float, default=7200.0)
     args = parser.parse_args()
 
+    # the deck takes paths as they are given, so every path is made absolute
+    args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
     if not os.path.isfile(args.gds):
         fail(f"no GDS at {args.gds}")
