@@ -139,6 +139,19 @@ With stubs that stopped at the edge strap, the die was fed only through the
 TopMetal1 straps of the margins and the channel, and the spine dropped by 92%
 in sign-off's IR check.
 
+The outer stub of each edge whose other rail has no tap beyond it (the western
+VDD stubs and the eastern VSS stubs) stops on its rail's first strap over the
+partition row instead. Cut across the row, the other rail's straps beyond such
+a stub reached a tap only through the partitions' Metal1 rails under it, which
+the flat IR check read at 145% of the DC limit.
+
+Sign-off's IR check takes each partition as one node, so it cannot see current
+that passes through a partition's grid. ``make check-flat-ir`` therefore solves
+both supply nets of the whole die as one resistive network, from the top's and
+every partition copy's special wiring, with each cell's workload current at its
+place and ideal supplies only at the taps. It holds the drop to the full 1.6%
+and the current density to the 60% limit.
+
 The static IR limit of 2% at 1.25 times the peak workload's power is 1.6% at
 the workload's own power, since the drop scales with current. It is shared as
 1.0% in the top and 0.6% in the partition. Current density on every strap and
