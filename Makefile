@@ -69,9 +69,13 @@ signoff-top: signoff-start gds-top signoff-partition
 
 signoff-levels: signoff-partition signoff-top
 
+# one after another, since the clock-tree check reads the flat timing session
 signoff-own: signoff-levels
-	$(foreach check,$(OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check))
-	)
+	@for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_STATUS)/$$check.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$$check.rc; \
+	  printf '%-24s exit %s  %s\n' $$check "$$(cat $(SIGNOFF_STATUS)/$$check.rc)" \
+	    "$$(grep -h '^SIGNOFF\|^CHECK' $(SIGNOFF_STATUS)/$$check.log | tail -n 1)"; \
+	done
 
 signoff-summary: signoff-own
 	@cat $(SIGNOFF_STATUS)/*.rc | grep -qv '^0$$' && { echo "sign-off: some steps failed (see $(SIGNOFF_STATUS))"; exit 1; } || echo "sign-off: every step passed"
