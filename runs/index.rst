@@ -72,13 +72,23 @@ standard cells and macros over the core.
      - 0
      - 0 from the router, deck run not ended
      - 76.99% with the partitions as macros
+   * - :doc:`signoff_make`, run 2
+     - both
+     - GDS, ``make signoff``
+     - +0.218 and +0.822 (sign-off)
+     - 0.000
+     - +0.009 and +0.080 (sign-off)
+     - 0
+     - 0, main rules of the kit's deck
+     - 55.46% and 77.03% with the partitions as macros
 
 Slack in the later rows is read with the built tree and extracted
 parasitics. The partition's figures are sign-off's (``signoff run``, every
 mode and corner). The top's figures in :doc:`top_route` rest on the
 partition's placement-stage views and are estimates. The top's run on the
 routed partition views and its sign-off are recorded in :doc:`signoff_first_pass`,
-and the rebuilt top and both levels' second sign-off pass in :doc:`signoff_second_pass`.
+the rebuilt top and both levels' second sign-off pass in :doc:`signoff_second_pass`,
+and the whole ``make signoff`` runs in :doc:`signoff_make`.
 
 A first trial of the partition's clock tree and routing, made outside
 ``make`` with the stock tree, is recorded in :doc:`partition_cts_trial`

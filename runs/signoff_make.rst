@@ -1,0 +1,172 @@
+Full sign-off by make signoff
+=============================
+
+``make -j2 signoff`` builds both levels to GDS, runs ``signoff run`` on the
+partition and then on the top, each in ``func``, ``shift`` and ``mbist`` at
+every corner, and then runs the own checks. Under ``-j2`` the partition's run
+goes beside the top's flow. Both configurations run the kit's main DRC rules,
+as a release of over 10,000 cells does (``extra_rules = false``).
+
+Run 1, clean clone
+------------------
+
+A fresh clone at commit 9435cdc, with an empty ``build/``, ran
+``make -j2 signoff`` at eight flow threads. Commits b3cf806 and 255190f were
+pulled into it during the run. They changed only ``runs/``, ``doc/``,
+``tb/pending``, the own-check scripts and the own-check list, none of which
+the flow or the level runs had yet read, except as noted below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - partition flow, synthesis to GDS
+     - done
+     - 31 min
+   * - ``signoff run`` of ``bpa_partition``
+     - SIGNOFF PASS, 29 checks
+     - 11 min (DRC 629 s), beside the top's flow
+   * - partition views, top flow, synthesis to GDS and views
+     - done
+     - 51 min
+   * - ``signoff run`` of ``baeza_bpa``
+     - SIGNOFF FAIL, only on a stale pending row
+     - 39 min (DRC 2,338 s)
+   * - own checks
+     - not run, make stopped
+     - 0
+   * - whole run
+     - exit 2
+     - 7,258 s
+
+The top's run failed ``drc`` on one item, the pending row for the top's DRC,
+which said that the deck had not run to its end. A run of the same deck on
+the same layout (``--only drc``) had just found no marker, and the row was
+dropped in commit 255190f, but the top's run had read ``tb/pending`` a minute
+before that commit reached the clone. Every other check passed, and
+``mutants`` stayed open as listed. The own-check step then stopped on a
+Makefile error (a ``foreach`` split over two recipe lines). It was never
+reached before, because ``make signoff`` had not been run as one command. The
+step is now a shell loop (commit 8d0af2a).
+
+The clean build reproduced the layout that ``make gds-top`` had built in the
+working tree exactly. Sign-off's figures were equal to the last digit.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpa_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   bpa_partition: setup 0.217652 ns, hold 0.009344 ns, IR 0.02625% VSS, DRC 0 (main rules)
+   FAIL  drc   3 of 4 items passed, 2338 s
+           fail pending/*: nothing fails under the pending row baeza_bpa:drc: remove the row
+   PASS  record   20 of 20 items passed
+   baeza_bpa: setup 0.821891 ns, hold 0.080143 ns, power 322.54 mW, IR 0.48917% VDD
+   Makefile:71: *** unterminated call to function 'foreach': missing ')'.  Stop.
+   make signoff exit 2 after 7258 s
+
+Run 2, outer stubs over the partition row
+-----------------------------------------
+
+The flat IR check, run by hand on run 1's layout, read 1.913% VSS drop and
+145.5% of the DC limit on a partition's Metal1 rail. Each tap's stub cut the
+other rail's TopMetal2 straps across its partition row, so that the straps
+west of the western VDD stubs and east of the eastern VSS stubs reached their
+taps only through the partitions' Metal1 rails. The four outer stubs now stop
+on their rail's first strap over the partition row (commit fed50af). A trial
+grid drawn on run 1's routed cells gave the figures of the table before the
+flow was changed, and the rebuilt layout gave the same.
+
+``make gds-top`` rebuilt the top from the floorplan in the working tree, and
+``make -j2 signoff RECORD=1`` at commit 8d0af2a then found every flow stage
+up to date and ran both levels' sign-off and every own check. The cells and
+the routing came out as in run 1, since only TopMetal2 changed, so timing,
+power and area are equal to the last digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 1 layout
+     - Run 2 layout
+     - Limit
+   * - Sign-off IR, VDD and VSS
+     - 0.489%, 0.416%
+     - 0.780%, 0.447%
+     - 1.0%
+   * - Flat IR, VDD and VSS
+     - 1.501%, 1.913%
+     - 1.226%, 0.955%
+     - 1.6%
+   * - Flat Metal1, worst in a partition
+     - 145.5%
+     - 47.8%
+     - 60%
+   * - Flat Metal1, worst in the top
+     - 70.2%
+     - 96.5%
+     - 60%
+   * - Own current density, worst strap (top's model)
+     - 40.5%
+     - 43.6%
+     - 60%
+
+The remaining Metal1 miss is one rail segment in the south-west corner. It
+joins the west margin's VDD TopMetal1 strap, which starts at y 37.17, to the
+short VDD strap at x 57.8 that feeds the south margin's cells and the clock
+entry buffer. It read 70.2% before the change too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run`` of ``bpa_partition``
+     - SIGNOFF PASS (28 checks, ``record`` written)
+   * - ``signoff run`` of ``baeza_bpa``
+     - SIGNOFF OPEN: 29 passed, ``mutants`` open (23 of 30)
+   * - check-scan
+     - PASS, ten chains
+   * - check-xprop
+     - PASS at both levels
+   * - check-flat-timing
+     - PASS: slow setup 0.218 ns, slow hold 0.164 ns, fast setup 2.842 ns, fast hold 0.013 ns
+   * - check-clock-tree
+     - PASS: ``clk`` 3.320 ns insertion, 0.625 ns skew; ``reg_clk`` 0.435 ns skew
+   * - check-final-floorplan
+     - PASS
+   * - check-trunk
+     - PASS
+   * - check-current-density
+     - PASS: worst strap 43.6%, worst via 25.0%
+   * - check-flat-ir
+     - FAIL: top Metal1 rail 96.5% (limit 60%)
+   * - check-antenna-strict
+     - FAIL: 10 gates over the ratio of 200, worst 415.6
+   * - whole run
+     - exit 2, since two own checks failed
+
+.. code-block:: text
+
+   SIGNOFF PASS bpa_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN baeza_bpa (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   PASS  ir   drop/VDD 0.77958 % (at most 1), 9.36 mV at clkbuf_leaf_41_clk_own_2_0_0_X_regs (268.08, 1421.79)
+   PASS  ir   drop/VSS 0.44733 % (at most 1), 5.37 mV at clkload113 (3841.55, 1364.83)
+   PASS  drc  deck ran 590 KLayout rules (main rules; density not checked)
+   figures: setup_slack_ns=0.821891 hold_slack_ns=0.080143 power_mw=322.54 cell_area_um2=382319
+   VDD worst drop 14.72 mV, 1.226% of 1.2 V, at (267.60, 1421.28) on Metal1 in top
+   VSS worst drop 11.46 mV, 0.955% of 1.2 V, at (2092.08, 1364.58) on Metal1 in top
+   FAIL VDD strap current density on Metal1 is 96.5% of the DC limit, not under 60%, at (31.91, 37.80)
+
+Not checked or not ended
+------------------------
+
+- The kit's extra DRC rules on the top. One run, on run 1's routing, ended
+  seven of its nine deck runs with one marker (``M3.d`` at (3424.0, 1850.1),
+  inside ``u_part1``). Two deck runs had not ended after three hours. The
+  partition passed the extra rules in its own run of the previous pass.
+- The kit's density rules, which the configuration does not turn on. The
+  flow draws no metal fill.
+- The strict antenna deck, which finds gates behind partition inputs that
+  the top's diodes protect only through higher metal (``tb/pending``).
+- The top's mutants, at 23 of 30 (``tb/pending``).

@@ -10,11 +10,21 @@ of one hardened partition `bpa_partition` and 20 SRAMs.
 
 ![Routed top level](runs/baeza_bpa_route.png)
 
-The design is not signed off. Both levels are routed to GDS. The partition
-passes a whole sign-off run. On the top, the second pass's fanout miss on
-the reg_clk trunk is fixed in the rebuilt layout, and its DRC has not been run
-to its end
-(`runs/signoff_second_pass.rst`, open items in `tb/pending`).
+The design is not signed off. `make -j2 signoff` has run end to end on both
+levels (`runs/signoff_make.rst`). The partition passes a whole sign-off run
+(SIGNOFF PASS). The top's run is SIGNOFF OPEN: every check passes but the
+mutants (23 of 30, 26 needed). Two own checks fail, the flat IR check on one
+top-level Metal1 rail and the strict antenna deck on ten gates, and the
+kit's extra DRC rules have not run to their end on the top. Every open item
+stands in `tb/pending` with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit a43855f, the last that changed `rtl/`. A later
+RTL change needs a reason from a report, a review or a failing test, written
+in its commit message. Coverage of the RTL by the testbench (99.7% of lines
+and 99.1% of branches on the top) is judged in CI by `signoff run --only
+lock,design,bench,coverage,mutants` on both levels.
 
 ## Targets and results
 
@@ -22,12 +32,12 @@ to its end
 |---|---|---|---|---|
 | Core clock, partition, slow corner with OCV | 8.474 ns | +0.218 ns setup slack, routed, sign-off | `runs/partition_route.rst` | 9f557e0 |
 | Hold, partition, every corner | 0 ns | +0.009 ns at the fast corner, sign-off | `runs/partition_route.rst` | 9f557e0 |
-| Core clock, top, slow corner with OCV | 8.474 ns | +0.900 ns setup slack, routed, sign-off on the partition's views; +0.218 ns flat | `runs/signoff_second_pass.rst` | ce97c84 |
-| Hold, top, every mode | 0 ns | +0.083 ns sign-off; +0.013 ns flat at the fast corner | `runs/signoff_second_pass.rst` | ce97c84 |
+| Core clock, top, slow corner with OCV | 8.474 ns | +0.822 ns setup slack, routed, sign-off on the partition's views; +0.218 ns flat | `runs/signoff_make.rst` | 8d0af2a |
+| Hold, top, every mode | 0 ns | +0.080 ns sign-off; +0.013 ns flat at the fast corner | `runs/signoff_make.rst` | 8d0af2a |
 | Partition clock insertion and spread | 2.4 ns, 0.25 ns | 1.79 ns, 0.17 ns | `runs/partition_route.rst` | 9f557e0 |
-| Top clock skew, `clk` and `reg_clk` | at most 0.7 ns | 0.618 ns and 0.494 ns, flat over every sink | `runs/signoff_second_pass.rst` | ce97c84 |
-| Clock insertion, whole chip | at most 5.1 ns | 3.31 ns, flat | `runs/signoff_second_pass.rst` | ce97c84 |
-| Trunk width | twice the minimum | met on every trunk segment | `make check-trunk` | ce97c84 |
+| Top clock skew, `clk` and `reg_clk` | at most 0.7 ns | 0.625 ns and 0.435 ns, flat over every sink | `runs/signoff_make.rst` | 8d0af2a |
+| Clock insertion, whole chip | at most 5.1 ns | 3.32 ns, flat | `runs/signoff_make.rst` | 8d0af2a |
+| Trunk width | twice the minimum | met on every trunk segment | `make check-trunk` | 8d0af2a |
 | Sustained update rate | at least 80% of 4 x LANES a cycle | 97.0% (704 cycles a chirp, LANES = 3) | bench run `test=workload` | d379db1 |
 | Channels between partitions | at most 30 um | 29.79 um | `runs/top_place.rst` | 3293bc0 |
 | Cells, four partitions and top | about 81,000 planned | 95,886 at synthesis | `runs/first_synthesis.rst` | fced884 |
@@ -35,7 +45,9 @@ to its end
 | Mutants caught, top | 26 of 30 and 14 of 20 | 23 of 30 and 14 of 20 (open) | `tb/pending` | 5361093 |
 | Line and branch coverage, top | 90% | 99.7% and 99.1% | `signoff run --only coverage` | a43855f |
 | Static IR drop, partition | 0.6% | passed, supply over every TopMetal1 pin | `runs/signoff_first_pass.rst` | 9f557e0 |
-| Static IR drop, top, and current density | 1.0%, 60% of the DC limit | 0.489% VDD, 0.416% VSS; worst strap 40.5%, worst via 27.6% | `runs/signoff_second_pass.rst` | ce97c84 |
+| Static IR drop, top, and current density | 1.0%, 60% of the DC limit | 0.780% VDD, 0.447% VSS; worst strap 43.6%, worst via 25.0% | `runs/signoff_make.rst` | 8d0af2a |
+| Static IR drop and current density, both levels flat | 1.6%, 60% of the DC limit | 1.226% VDD, 0.955% VSS; one top Metal1 rail at 96.5% (open) | `runs/signoff_make.rst` | 8d0af2a |
+| DRC, kit's main rules, both levels | no marker | 0 and 0 | `runs/signoff_make.rst` | 8d0af2a |
 
 ## Layout
 
@@ -47,7 +59,7 @@ to its end
 | `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
 | `flow/` | OpenROAD-flow-scripts configurations and hook scripts of both levels |
 | `designs/`, `signoff/` | sign-off descriptions, configurations and the specification's limits |
-| `scripts/` | floorplan checks, the own sign-off checks (scan shift, four-state reset, flat timing, clock tree, final floorplan, trunk, current density) with their self-tests, and the sine table generator |
+| `scripts/` | floorplan checks, the own sign-off checks (scan shift, four-state reset, flat timing, clock tree, final floorplan, trunk, current density, flat IR, strict antenna rules) with their self-tests, and the sine table generator |
 | `doc/` | specification, interface, implementation plan, integration notes, design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tests/cases/` | the project's own stimulus files with the model's expected output |
@@ -78,11 +90,18 @@ content of its inputs changes.
 | `make gds-partition` | the partition routed, with its GDS, netlist and parasitics |
 | `make abstract-partition` | the partition's LEF and one Liberty view per corner, from the routed database |
 | `make gds-top` | the top routed with the partitions' views, its GDS with theirs merged, and its own views |
-| `make signoff` | both levels to GDS, `signoff run` on each level in `func`, `shift` and `mbist`, then the own checks; `RECORD=1` renews `runs/signoff.csv` |
-| `make selftest-scan selftest-xprop phys-selftests` | each own check run on a damaged input, passing only when the check fails |
+| `make -j2 signoff` | both levels to GDS, `signoff run` on each level in `func`, `shift` and `mbist` (the partition's beside the top's flow), then the own checks; `RECORD=1` renews `runs/signoff.csv`. From an empty `build/` the levels take about two hours, DRC included, and the own checks about 45 minutes more |
+| `make selftest-scan selftest-xprop phys-selftests selftest-antenna-strict` | each own check run on a damaged input, passing only when the check fails |
 
 ## Open items
 
 Open items stand in `tb/pending` with their figures. Rows keyed by a make
-target (for example `check-clock-tree`) are misses of the project's own
-checks.
+target (for example `check-flat-ir`) are misses of the project's own checks,
+and the row `drc-extra-rules` is the kit's extra DRC rules, which sign-off
+leaves out here.
+
+Sign-off judges DRC by the kit's main rules only (`extra_rules = false` in
+both configurations), as a release of over 10,000 cells does. The extra rules
+passed in the partition's own run of the previous pass and have not run to
+their end on the top. The kit's density rules are not run, and the flow
+draws no metal fill.
