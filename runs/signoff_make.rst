@@ -144,7 +144,7 @@ entry buffer. It read 70.2% before the change too.
    * - check-antenna-strict
      - FAIL: 10 gates over the ratio of 200, worst 415.6
    * - whole run
-     - exit 2, since two own checks failed
+     - exit 2 after 5,562 s, since two own checks failed
 
 .. code-block:: text
 
