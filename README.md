@@ -44,7 +44,7 @@ lock,design,bench,coverage,mutants` on both levels.
 | Mutants caught, partition | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `signoff run --only mutants` | 5361093 |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 23 of 30 and 14 of 20 (open) | `tb/pending` | 5361093 |
 | Line and branch coverage, top | 90% | 99.7% and 99.1% | `signoff run --only coverage` | a43855f |
-| Static IR drop, partition | 0.6% | passed, supply over every TopMetal1 pin | `runs/signoff_first_pass.rst` | 9f557e0 |
+| Static IR drop, partition | 0.6% | 0.025% VDD, 0.026% VSS, supply over every TopMetal1 pin | `runs/signoff_make.rst` | 8d0af2a |
 | Static IR drop, top, and current density | 1.0%, 60% of the DC limit | 0.780% VDD, 0.447% VSS; worst strap 43.6%, worst via 25.0% | `runs/signoff_make.rst` | 8d0af2a |
 | Static IR drop and current density, both levels flat | 1.6%, 60% of the DC limit | 1.226% VDD, 0.955% VSS; one top Metal1 rail at 96.5% (open) | `runs/signoff_make.rst` | 8d0af2a |
 | DRC, kit's main rules, both levels | no marker | 0 and 0 | `runs/signoff_make.rst` | 8d0af2a |
