@@ -68,6 +68,8 @@ export TOP_TM1_OFFSET = 20.0
 export TOP_TM2_WIDTH = 10.0
 export TOP_TM2_PITCH = 80.0
 export TOP_TM2_OFFSET = 60.0
+export TOP_MARGIN_TM2_WIDTH = 8.0
+export TOP_MARGIN_TM2_SPACING = 4.0
 export TOP_TAP_SIZE = 30.0
 export TOP_TAP_STEP = 100.0
 export TOP_TAP_DEPTH = 100.0
@@ -111,9 +113,12 @@ export TNS_END_PERCENT = 100
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# repair works to 85% of each antenna ratio (antenna_margin.tcl)
+export TOP_ANTENNA_MARGIN = 15
 
 # detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/antenna_margin.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # finishing

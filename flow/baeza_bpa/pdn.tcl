@@ -14,6 +14,28 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $::env(TOP_TM1_WIDTH) -pitch $:
   -offset $::env(TOP_TM1_OFFSET) -spacing [expr {$::env(TOP_TM1_PITCH) / 2.0 - $::env(TOP_TM1_WIDTH)}]
 add_pdn_stripe -grid top -layer TopMetal2 -width $::env(TOP_TM2_WIDTH) -pitch $::env(TOP_TM2_PITCH) \
   -offset $::env(TOP_TM2_OFFSET) -spacing [expr {$::env(TOP_TM2_PITCH) / 2.0 - $::env(TOP_TM2_WIDTH)}]
+# The south and north margins lie outside the TopMetal2 straps' pitch, so their
+# TopMetal1 stubs reached a supply only through Metal1 rails from the west
+# margin's strap, and the flat IR check read one rail beside the clock entry
+# buffer at 96.5% of the DC limit. One pair of TopMetal2 straps runs along each
+# margin; the taps' stubs on that edge join them.
+source $::env(FLOW_DIR)/outline.tcl
+set core [ord::get_db_core]
+set core_south [ord::dbu_to_microns [$core yMin]]
+set core_north [ord::dbu_to_microns [$core yMax]]
+set row_north [expr {$::top_spine_north + $::top_partition_height}]
+set margin_width $::env(TOP_MARGIN_TM2_WIDTH)
+set margin_spacing $::env(TOP_MARGIN_TM2_SPACING)
+set margin_pair [expr {2 * $margin_width + $margin_spacing}]
+# Each band's start above the core's south edge, and its height. pdngen's
+# offset places the first strap's centre line, and pdngen wants the offset and
+# the pair's width within the core.
+foreach {start band} [list 0.0 [expr {$::top_south - $core_south}] \
+                           [expr {$row_north - $core_south}] [expr {$core_north - $row_north}]] {
+  set offset [expr {min(($band - $margin_pair + $margin_width) / 2.0, $band - $margin_pair)}]
+  add_pdn_stripe -grid top -layer TopMetal2 -width $margin_width -spacing $margin_spacing \
+    -pitch [expr {2 * $margin_pair}] -number_of_straps 1 -offset [expr {$start + $offset}]
+}
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
