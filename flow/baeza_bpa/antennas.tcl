@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/antenna_margin.tcl
+
 # The partition's abstract states no antenna areas, so the router's checker
 # cannot see the gates behind its inputs nor the driver of its outputs. A diode
 # goes beside each partition input and beside each gate that a partition drives.
@@ -37,6 +39,22 @@ foreach partition [$block getInsts] {
   }
 }
 utl::info FLW 950 "antenna diodes beside $inputs partition inputs and $gates gates driven by partitions"
+
+# One level up the same holds: the SoC's wiring may join an input port of the
+# top on any layer, so a diode goes beside each gate that an input port drives.
+set ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] in {clk reg_clk}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
+    set location [$inst getLocation]
+    add_diode $net port_antenna_[incr ports] [lindex $location 0] [lindex $location 1]
+  }
+}
+utl::info FLW 951 "antenna diodes beside $ports gates behind input ports"
 
 global_connect
 detailed_placement

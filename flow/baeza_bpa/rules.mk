@@ -30,7 +30,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash $(TOP_VIEWS) $(TOP_ROOT)/flow/co
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_ROOT)/flow/common/fastroute.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,keepout.tcl scan_stitch.tcl place_repair.tcl)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(addprefix $(TOP_FLOW_DIR)/,clock_trunk.tcl clock_balance.tcl)
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(TOP_FLOW_DIR)/antennas.tcl
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(TOP_FLOW_DIR)/antennas.tcl $(TOP_FLOW_DIR)/antenna_margin.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.hash $(TOP_PARTITION_VIEWS)/6_final.gds $(TOP_FLOW_DIR)/clock_report.tcl
 TOP_VIEWS_INPUTS = $(TOP_STAMPS)/final.hash $(TOP_FLOW_DIR)/views.tcl $(TOP_ROOT)/constraints/baeza_bpa_func.sdc
