@@ -81,6 +81,15 @@ standard cells and macros over the core.
      - 0
      - 0, main rules of the kit's deck
      - 55.46% and 77.03% with the partitions as macros
+   * - :doc:`signoff_make`, run 3
+     - both
+     - GDS, ``make signoff``
+     - +0.296 and +0.825 (sign-off)
+     - 0.000
+     - +0.007 and +0.071 (sign-off)
+     - 0
+     - 0, main rules of the kit's deck
+     - 55.44% and 77.00% with the partitions as macros
 
 Slack in the later rows is read with the built tree and extracted
 parasitics. The partition's figures are sign-off's (``signoff run``, every

@@ -158,15 +158,117 @@ entry buffer. It read 70.2% before the change too.
    VSS worst drop 11.46 mV, 0.955% of 1.2 V, at (2092.08, 1364.58) on Metal1 in top
    FAIL VDD strap current density on Metal1 is 96.5% of the DC limit, not under 60%, at (31.91, 37.80)
 
+Run 3, partition diodes, margin straps and antenna margin
+---------------------------------------------------------
+
+Three changes after run 2, each aimed at an open own check:
+
+- The partition puts a diode beside each gate that an input pin drives
+  (commit e20ecb5), for the strict antenna deck's gates behind partition pins.
+- TopMetal2 straps run along the south and north margins (commit 0c02169),
+  for the flat IR check's Metal1 rail in the south-west corner.
+- The top puts a diode beside each gate that an input port drives, and every
+  ``repair_antennas`` of the top works to 85% of each ratio (commit 8ed300f),
+  for the deck's gates behind macro pins and in the top.
+
+A new machine had an empty ``build/``. ``make gds-partition
+abstract-partition``, ``make gds-top views-top`` and then ``make -j2 signoff
+RECORD=1`` at commit 8ed300f, eight flow threads, rebuilt both levels and
+ran every step. Global routing found no overflow, and detailed routing ended
+with no violation at either level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - partition flow
+     - 44 min
+   * - top flow, placement to views
+     - 65 min, with one restart of the tree stage
+   * - ``signoff run`` of ``bpa_partition``
+     - SIGNOFF PASS (28 checks, ``record`` written): setup +0.296 ns, hold
+       +0.007 ns, IR 0.0255% VDD and 0.026% VSS, DRC 0 (main rules)
+   * - ``signoff run`` of ``baeza_bpa``
+     - SIGNOFF OPEN: 29 passed, ``mutants`` open (23 of 30): setup +0.825 ns,
+       hold +0.071 ns, IR 0.776% VDD and 0.453% VSS, power 322.78 mW, DRC 0
+       (main rules), LVS clean
+   * - check-scan, check-xprop
+     - PASS
+   * - check-flat-timing
+     - PASS: slow setup 0.296 ns, slow hold 0.161 ns, fast setup 2.771 ns,
+       fast hold 0.011 ns
+   * - check-clock-tree
+     - PASS: ``clk`` 3.320 ns insertion, 0.625 ns skew; ``reg_clk`` 3.241 ns,
+       0.438 ns skew; partition 1.614 ns from the pin, spread 0.187 ns
+   * - check-final-floorplan, check-trunk
+     - PASS
+   * - check-current-density
+     - PASS: worst strap 44.2%, worst via 25.5%
+   * - check-flat-ir
+     - FAIL: 1.221% VDD and 0.922% VSS, but the top Metal1 rail at (31.91,
+       37.80) carries 95.2% of the DC limit (60%)
+   * - check-antenna-strict
+     - FAIL: 12 gate shapes (6 gates) over the ratio of 200, worst 424.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 2
+     - Run 3
+     - Limit
+   * - Flat IR, VDD and VSS
+     - 1.226%, 0.955%
+     - 1.221%, 0.922%
+     - 1.6%
+   * - Flat Metal1, worst in the top
+     - 96.5%
+     - 95.2%
+     - 60%
+   * - Strict antenna, gates over 200
+     - 10
+     - 6
+     - 0
+   * - Partition setup slack
+     - +0.218 ns
+     - +0.296 ns
+     - 0
+   * - Top setup and hold slack
+     - +0.822 ns, +0.080 ns
+     - +0.825 ns, +0.071 ns
+     - 0
+
+The margin straps did not relieve the rail, so the reading that the margin's
+cells draw their current through it was wrong. The rail is the only link below
+the partition row of the west margin's VDD TopMetal1 strap, which starts at y
+37.17, and no cell stands within 10 um of the segment. The partition's diodes
+cleared three of the four spine-edge gates. The fourth, in ``u_part0``, is a
+delay cell that hold repair put on the pin after the diode was placed 21 um
+away. Five of the six are gates inside SRAMs (``tb/pending``).
+
+.. code-block:: text
+
+   SIGNOFF PASS bpa_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN baeza_bpa (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   PASS  ir   drop/VDD 0.77642 % (at most 1), 9.32 mV at clkbuf_4_7_0_clk_own_2_1_0_X (857.04, 1565.43)
+   PASS  ir   drop/VSS 0.45258 % (at most 1), 5.43 mV at clkload228 (3832.91, 1364.83)
+   figures: setup_slack_ns=0.82502 hold_slack_ns=0.071486 power_mw=322.78 cell_area_um2=383916
+   VDD worst drop 14.65 mV, 1.221% of 1.2 V, at (151.92, 1391.04) on Metal1 in top, hold9499
+   FAIL VDD strap current density on Metal1 is 95.2% of the DC limit, not under 60%, at (31.91, 37.80), 0.44 um wide, in top
+   CHECK antenna_strict FAIL: 12 gate shapes break the antenna rules, worst cumulative metal ratio 424.3
+
 Not checked or not ended
 ------------------------
 
 - The kit's extra DRC rules on the top. One run, on run 1's routing, ended
   seven of its nine deck runs with one marker (``M3.d`` at (3424.0, 1850.1),
-  inside ``u_part1``). Two deck runs had not ended after three hours. The
-  partition passed the extra rules in its own run of the previous pass.
+  inside ``u_part1``). Two deck runs had not ended after three hours. None has
+  run on run 3's top. On run 3's partition GDS, ``signoff run --only drc``
+  with the extra rules turned on, from a copy of the configuration outside
+  the repository, passed with no marker in 6,926 s.
 - The kit's density rules, which the configuration does not turn on. The
   flow draws no metal fill.
-- The strict antenna deck, which finds gates behind partition inputs that
-  the top's diodes protect only through higher metal (``tb/pending``).
+- The strict antenna deck's six gates and the flat IR check's Metal1 rail
+  (``tb/pending``).
 - The top's mutants, at 23 of 30 (``tb/pending``).
