@@ -170,6 +170,6 @@ Second review
      - A flat static IR and current-density run on the merged grids, with all
        instance currents and the supply only at the five taps per rail, held
        to 1.6% and 60% of the DC limit.
-     - ``make check-flat-ir`` (1.226% VDD and 0.955% VSS with the outer stubs
-       stopped over the partition row; one top-level Metal1 rail at 96.5% of
-       the DC limit is open)
+     - ``make check-flat-ir`` (run 3 of ``runs/signoff_make.rst``: 1.221% VDD
+       and 0.922% VSS; one top-level Metal1 rail at 95.2% of the DC limit is
+       open)

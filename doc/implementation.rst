@@ -190,6 +190,48 @@ North-south current runs in the stubs and in the partitions' TopMetal1
 straps. Sign-off's IR check at the top joins a partition's straps only through
 the partition itself, and drawing those straps into the top's grid did not
 change its figure, so neither level's own run sees the current in them in
-full. A flat static IR and current-density run on the merged grids, with every
-instance current and the supply only at the taps, is to be held to 1.6% and
-60%. It has not been built.
+full. The flat IR check above does.
+
+The south margin, below the south partition row, lies outside the TopMetal2
+straps' pitch, and so did the VSS rail of the north margin. Each margin now
+carries its own TopMetal2 straps, 8 um wide and 4 um apart: a VSS and a VDD
+strap along the south margin, and a VSS strap along the north margin beside
+the grid's last VDD strap. The taps' stubs on each edge join their own rail's
+margin strap and cut the other's. They were drawn for a Metal1 rail in the
+south-west corner that the flat IR check read at 96.5% of the DC limit, on the
+reading that the margin's cells drew their current through it. The check then
+read the same rail at 95.2% (``runs/signoff_make.rst``, run 3), so that reading
+was wrong: the rail is the only link below the partition row of the west
+margin's VDD TopMetal1 strap, which pdngen starts at y 37.17, and current
+passes along it between that strap and the margin's grid. This stays open in
+``tb/pending``.
+
+Antennas
+--------
+
+The partition's abstract states no antenna areas, and the top's wiring may
+join a partition pin on any layer before a diode of the top's joins it. So
+each level protects its own gates:
+
+- In the partition, placement puts an ``sg13g2_antennanp`` diode beside each
+  gate that an input pin drives (218 diodes), so its input gates are
+  protected on whatever layer the top's wiring joins a pin.
+- In the top, global routing first puts a diode beside each partition input
+  (872), beside each gate that a partition drives (164) and beside each gate
+  that an input port of the top drives (120), since the SoC's wiring may join
+  a port on any layer too. Then every ``repair_antennas``
+  of the top's flow works to 85% of each ratio (``antenna_margin.tcl``). The
+  kit's deck, counting a diode only where the net reaches it at or below each
+  layer, had read up to 217 against 200 on nets that the router's checker had
+  passed.
+
+Sign-off's antenna check reads the router's model. ``make check-antenna-strict``
+runs the kit's antenna deck on the top's GDS, with each partition merged, and
+counts a diode only where the net reaches it at or below each layer.
+On run 3 of ``runs/signoff_make.rst`` it read six gates over 200, against ten
+before. Three of the four spine-edge gates are cleared. The fourth, in
+``u_part0``, sits behind a delay cell that hold repair put on the pin after the
+diode was placed, 21 um away from it. Five are inside SRAMs, four of the top's
+and one bank of ``u_part2``, most behind pins whose
+own Metal2 is already large (``tb/pending``). Diodes placed after hold repair
+and at such macro pins are the next step.

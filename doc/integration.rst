@@ -61,6 +61,16 @@ the register whose arrival lies nearest that mean.
      - 1.291 ns
      - 1.316 ns
 
+Antennas
+--------
+
+The abstract (``baeza_bpa.lef``) states no antenna areas, so the SoC's router
+cannot see the gates behind the macro's pins. Each gate that an input port
+drives therefore has an antenna diode beside it, and the SoC's wiring to an
+input port needs no diode for the macro's sake. The output ports are driven
+by the macro's own cells, whose diffusion the SoC's wiring meets as at any
+driver.
+
 Power
 -----
 

@@ -11,12 +11,13 @@ of one hardened partition `bpa_partition` and 20 SRAMs.
 ![Routed top level](runs/baeza_bpa_route.png)
 
 The design is not signed off. `make -j2 signoff` has run end to end on both
-levels (`runs/signoff_make.rst`). The partition passes a whole sign-off run
-(SIGNOFF PASS). The top's run is SIGNOFF OPEN: every check passes but the
-mutants (23 of 30, 26 needed). Two own checks fail, the flat IR check on one
-top-level Metal1 rail and the strict antenna deck on ten gates, and the
-kit's extra DRC rules have not run to their end on the top. Every open item
-stands in `tb/pending` with its figure.
+levels (`runs/signoff_make.rst`, run 3 at commit 8ed300f). The partition
+passes a whole sign-off run (SIGNOFF PASS). The top's run is SIGNOFF OPEN:
+every check passes but the mutants (23 of 30, 26 needed). Two own checks fail:
+the flat IR check on one top-level Metal1 rail (95.2% of the DC limit against
+60%), and the strict antenna deck on six gates, five of them inside SRAMs.
+The kit's extra DRC rules have not run to their end on the top. Every open
+item stands in `tb/pending` with its figure.
 
 ## RTL freeze
 
@@ -30,24 +31,24 @@ lock,design,bench,coverage,mutants` on both levels.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, partition, slow corner with OCV | 8.474 ns | +0.218 ns setup slack, routed, sign-off | `runs/partition_route.rst` | 9f557e0 |
-| Hold, partition, every corner | 0 ns | +0.009 ns at the fast corner, sign-off | `runs/partition_route.rst` | 9f557e0 |
-| Core clock, top, slow corner with OCV | 8.474 ns | +0.822 ns setup slack, routed, sign-off on the partition's views; +0.218 ns flat | `runs/signoff_make.rst` | 8d0af2a |
-| Hold, top, every mode | 0 ns | +0.080 ns sign-off; +0.013 ns flat at the fast corner | `runs/signoff_make.rst` | 8d0af2a |
-| Partition clock insertion and spread | 2.4 ns, 0.25 ns | 1.79 ns, 0.17 ns | `runs/partition_route.rst` | 9f557e0 |
-| Top clock skew, `clk` and `reg_clk` | at most 0.7 ns | 0.625 ns and 0.435 ns, flat over every sink | `runs/signoff_make.rst` | 8d0af2a |
-| Clock insertion, whole chip | at most 5.1 ns | 3.32 ns, flat | `runs/signoff_make.rst` | 8d0af2a |
-| Trunk width | twice the minimum | met on every trunk segment | `make check-trunk` | 8d0af2a |
+| Core clock, partition, slow corner with OCV | 8.474 ns | +0.296 ns setup slack, routed, sign-off | `runs/signoff_make.rst` | 8ed300f |
+| Hold, partition, every corner | 0 ns | +0.007 ns at the fast corner, sign-off | `runs/signoff_make.rst` | 8ed300f |
+| Core clock, top, slow corner with OCV | 8.474 ns | +0.825 ns setup slack, routed, sign-off on the partition's views; +0.296 ns flat | `runs/signoff_make.rst` | 8ed300f |
+| Hold, top, every mode | 0 ns | +0.071 ns sign-off; +0.011 ns flat at the fast corner | `runs/signoff_make.rst` | 8ed300f |
+| Partition clock insertion and spread | 2.4 ns, 0.25 ns | 1.614 ns from the pin, 0.187 ns, flat | `runs/signoff_make.rst` | 8ed300f |
+| Top clock skew, `clk` and `reg_clk` | at most 0.7 ns | 0.625 ns and 0.438 ns, flat over every sink | `runs/signoff_make.rst` | 8ed300f |
+| Clock insertion, whole chip | at most 5.1 ns | 3.32 ns, flat | `runs/signoff_make.rst` | 8ed300f |
+| Trunk width | twice the minimum | met on every trunk segment | `make check-trunk` | 8ed300f |
 | Sustained update rate | at least 80% of 4 x LANES a cycle | 97.0% (704 cycles a chirp, LANES = 3) | bench run `test=workload` | d379db1 |
 | Channels between partitions | at most 30 um | 29.79 um | `runs/top_place.rst` | 3293bc0 |
 | Cells, four partitions and top | about 81,000 planned | 95,886 at synthesis | `runs/first_synthesis.rst` | fced884 |
 | Mutants caught, partition | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `signoff run --only mutants` | 5361093 |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 23 of 30 and 14 of 20 (open) | `tb/pending` | 5361093 |
 | Line and branch coverage, top | 90% | 99.7% and 99.1% | `signoff run --only coverage` | a43855f |
-| Static IR drop, partition | 0.6% | 0.025% VDD, 0.026% VSS, supply over every TopMetal1 pin | `runs/signoff_make.rst` | 8d0af2a |
-| Static IR drop, top, and current density | 1.0%, 60% of the DC limit | 0.780% VDD, 0.447% VSS; worst strap 43.6%, worst via 25.0% | `runs/signoff_make.rst` | 8d0af2a |
-| Static IR drop and current density, both levels flat | 1.6%, 60% of the DC limit | 1.226% VDD, 0.955% VSS; one top Metal1 rail at 96.5% (open) | `runs/signoff_make.rst` | 8d0af2a |
-| DRC, kit's main rules, both levels | no marker | 0 and 0 | `runs/signoff_make.rst` | 8d0af2a |
+| Static IR drop, partition | 0.6% | 0.0255% VDD, 0.026% VSS, supply over every TopMetal1 pin | `runs/signoff_make.rst` | 8ed300f |
+| Static IR drop, top, and current density | 1.0%, 60% of the DC limit | 0.776% VDD, 0.453% VSS; worst strap 44.2%, worst via 25.5% | `runs/signoff_make.rst` | 8ed300f |
+| Static IR drop and current density, both levels flat | 1.6%, 60% of the DC limit | 1.221% VDD, 0.922% VSS; one top Metal1 rail at 95.2% (open) | `runs/signoff_make.rst` | 8ed300f |
+| DRC, kit's main rules, both levels | no marker | 0 and 0 | `runs/signoff_make.rst` | 8ed300f |
 
 ## Layout
 
@@ -102,6 +103,6 @@ leaves out here.
 
 Sign-off judges DRC by the kit's main rules only (`extra_rules = false` in
 both configurations), as a release of over 10,000 cells does. The extra rules
-passed in the partition's own run of the previous pass and have not run to
-their end on the top. The kit's density rules are not run, and the flow
+passed on the partition's GDS of commit 8ed300f, in a run of `--only drc`
+with them turned on, and have not run to their end on the top. The kit's density rules are not run, and the flow
 draws no metal fill.
