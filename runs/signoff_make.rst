@@ -210,6 +210,8 @@ with no violation at either level.
        37.80) carries 95.2% of the DC limit (60%)
    * - check-antenna-strict
      - FAIL: 12 gate shapes (6 gates) over the ratio of 200, worst 424.3
+   * - ``make -j2 signoff RECORD=1``, whole
+     - exit 2 after 5,538 s, since two own checks failed
 
 .. list-table::
    :header-rows: 1
