@@ -202,9 +202,10 @@ south-west corner that the flat IR check read at 96.5% of the DC limit, on the
 reading that the margin's cells drew their current through it. The check then
 read the same rail at 95.2% (``runs/signoff_make.rst``, run 3), so that reading
 was wrong: the rail is the only link below the partition row of the west
-margin's VDD TopMetal1 strap, which pdngen starts at y 37.17, and current
-passes along it between that strap and the margin's grid. This stays open in
-``tb/pending``.
+margin's VDD TopMetal1 strap, which pdngen starts at y 37.17, and it feeds that
+poorly fed strap from the margin's grid. A trial that drew the strap down onto
+the margin's VDD TopMetal2 strap passed the flat check (``runs/signoff_make.rst``,
+run 3); the flow does not draw it yet, and the miss stays in ``tb/pending``.
 
 Antennas
 --------

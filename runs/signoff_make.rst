@@ -244,7 +244,15 @@ with no violation at either level.
 The margin straps did not relieve the rail, so the reading that the margin's
 cells draw their current through it was wrong. The rail is the only link below
 the partition row of the west margin's VDD TopMetal1 strap, which starts at y
-37.17, and no cell stands within 10 um of the segment. The partition's diodes
+37.17, and no cell stands within 10 um of the segment. A solve of run 3's VDD
+network, in a scratch script that calls ``scripts/flat_ir.py``'s functions,
+puts the strap's foot at 11.6 mV of drop and the stub at x 57.8 on the margin's
+TopMetal2 strap at 1.0 mV: the rail feeds the west strap from the margin's
+grid. In a trial on run 3's routed database, the west strap was drawn down onto
+the margin's VDD TopMetal2 strap with one TopVia2 in a scratch session, and
+``scripts/flat_ir.py`` on that DEF passed: 1.218% VDD, worst Metal1 59.7% at
+(31.91, 1844.64), the like link at the foot of the strap's north segment. The
+flow does not draw that yet. The partition's diodes
 cleared three of the four spine-edge gates. The fourth, in ``u_part0``, is a
 delay cell that hold repair put on the pin after the diode was placed 21 um
 away. Five of the six are gates inside SRAMs (``tb/pending``).
