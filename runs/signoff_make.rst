@@ -172,9 +172,11 @@ Three changes after run 2, each aimed at an open own check:
   for the deck's gates behind macro pins and in the top.
 
 A new machine had an empty ``build/``. ``make gds-partition
-abstract-partition``, ``make gds-top views-top`` and then ``make -j2 signoff
-RECORD=1`` at commit 8ed300f, eight flow threads, rebuilt both levels and
-ran every step. Global routing found no overflow, and detailed routing ended
+abstract-partition`` and ``make gds-top views-top``, at eight flow threads,
+rebuilt both levels from a working tree whose flow files each stage read were
+those of commit 8ed300f (the changes were committed as they were written).
+``make -j2 signoff RECORD=1`` at 8ed300f then found every stage up to date by
+its input hashes and ran every sign-off step. Global routing found no overflow, and detailed routing ended
 with no violation at either level.
 
 .. list-table::
