@@ -73,3 +73,9 @@ load_ff = 10.0
 figure = "sustained_update_pct"
 value = "819200.0 / (4.0 * bench_lanes * bench_chirp_cycles)"
 min = 80.0
+
+# 3:2 outline around the four partitions: two partition widths, a 30 um
+# channel and the side margins give 4,571 um, so the height is 3,047 um
+[[goal]]
+figure = "die_area_um2"
+max = 13950000.0

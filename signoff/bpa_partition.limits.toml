@@ -28,3 +28,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at the specification's starting utilization of 52%, from the first
+# scan netlist at three lanes: 2,210 by 1,108 um (2:1)
+[[goal]]
+figure = "die_area_um2"
+max = 2460000.0
