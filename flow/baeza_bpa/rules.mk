@@ -23,7 +23,8 @@ top_settings = $(shell sed -n '1,/^\# $(1)$$/p' $(TOP_FLOW_DIR)/config.mk | sha2
 TOP_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_ROOT)/designs/baeza_bpa.json'))['files']))")
 TOP_VIEWS = $(addprefix $(TOP_PARTITION_VIEWS)/bpa_partition,.lef _slow.lib _typ.lib _fast.lib)
 
-TOP_SYNTH_INPUTS = $(addprefix $(TOP_ROOT)/,$(TOP_RTL_FILES)) $(TOP_ROOT)/designs/baeza_bpa.json \
+# the design description counts by its file list only, so bench changes rerun no stage
+TOP_SYNTH_INPUTS = $(addprefix $(TOP_ROOT)/,$(TOP_RTL_FILES)) \
   $(TOP_ROOT)/constraints/baeza_bpa_func.sdc $(TOP_PARTITION_VIEWS)/bpa_partition_slow.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash $(TOP_VIEWS) $(TOP_ROOT)/flow/common/tracks.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,scan_replace.tcl test_free.tcl outline.tcl pins.tcl macro_place.tcl pdn.tcl taps.tcl)
@@ -38,7 +39,7 @@ TOP_VIEWS_INPUTS = $(TOP_STAMPS)/final.hash $(TOP_FLOW_DIR)/views.tcl $(TOP_ROOT
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top views-top check-top clean-top report-top
 
 $(TOP_STAMPS)/synth.hash: FORCE $(TOP_PARTITION_TARGET)
-	$(call input_hash,$@,$(TOP_SYNTH_INPUTS),$(call top_settings,floorplan))
+	$(call input_hash,$@,$(TOP_SYNTH_INPUTS),$(call top_settings,floorplan) $(TOP_RTL_FILES))
 
 $(TOP_STAMPS)/floorplan.hash: $(TOP_STAMPS)/synth.hash FORCE
 	$(call input_hash,$@,$(TOP_FLOORPLAN_INPUTS),$(call top_settings,placement))

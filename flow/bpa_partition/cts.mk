@@ -11,6 +11,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PARTITION_DIR)/post_cts.tcl
 export PARTITION_CONSTRAINTS = $(SDC_FILE)
 
-# Hold into the SRAM address pins lost up to 0.09 ns between the repair at
-# global route and sign-off's extraction, so both repairs aim above it.
-export HOLD_SLACK_MARGIN = 0.12
+# Hold into the SRAMs' data pins lost 0.106 ns between the repair at global
+# route (+0.113 ns) and sign-off's extraction (+0.007 ns), so both repairs aim
+# 0.25 ns above zero.
+export HOLD_SLACK_MARGIN = 0.25

@@ -14,16 +14,17 @@ ORFS_PARTITION = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 include flow/bpa_partition/rtl.mk
 PARTITION_SOURCES = $(addprefix $(PARTITION_RTL_DIR)/,$(PARTITION_RTL))
 PARTITION_SDC = $(wildcard constraints/bpa_partition*.sdc)
-PARTITION_SETTINGS = flow/common/common.mk flow/bpa_partition/config.mk flow/bpa_partition/rtl.mk designs/bpa_partition.json
+# the design description counts by its file list only, so bench changes rerun no stage
+PARTITION_SETTINGS = flow/common/common.mk flow/bpa_partition/config.mk flow/bpa_partition/rtl.mk
 PARTITION_PLACE_SCRIPTS = flow/common/tracks.tcl flow/common/fastroute.tcl \
   $(addprefix flow/bpa_partition/,scan_replace.tcl macros.tcl pins.tcl pdn.tcl scan_stitch.tcl place_repair.tcl)
 PARTITION_CTS_INPUTS = flow/bpa_partition/cts.mk flow/bpa_partition/post_cts.tcl flow/bpa_partition/clock_balance.tcl
-PARTITION_ROUTE_INPUTS = flow/bpa_partition/route.mk flow/bpa_partition/global_route.tcl
+PARTITION_ROUTE_INPUTS = flow/bpa_partition/route.mk flow/bpa_partition/global_route.tcl flow/common/late_diodes.tcl
 
 .PHONY: synth-partition place-partition check-partition early-partition abstract-partition report-partition
 
 $(STAMPS)/partition-synth.hash: FORCE
-	$(call input_hash,$@,$(PARTITION_SOURCES) $(PARTITION_SDC) $(PARTITION_SETTINGS),$(abspath $(PARTITION_RTL_DIR)))
+	$(call input_hash,$@,$(PARTITION_SOURCES) $(PARTITION_SDC) $(PARTITION_SETTINGS),$(abspath $(PARTITION_RTL_DIR)) $(PARTITION_RTL))
 
 $(STAMPS)/partition-place.hash: FORCE
 	$(call input_hash,$@,$(PARTITION_SDC) $(PARTITION_SETTINGS) $(PARTITION_PLACE_SCRIPTS),$(PARTITION_THREADS))

@@ -1,0 +1,93 @@
+# Antenna diodes after the last timing repair. A hold buffer that repair puts
+# between an input port and the gate that placement protected leaves that
+# gate's diode on the far side of the buffer, so every gate on an input port's
+# net gets a diode beside it here. SRAM inputs on long nets get a diode beside
+# the pin, because the macro's own Metal2 already counts up to 70 of the
+# strict deck's ratio of 200, and the router's checker does not see it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::late_diode [[ord::get_db] findMaster sg13g2_antennanp]
+set ::late_reach [expr {int($::env(LATE_DIODE_REACH) * $dbu)}]
+set macro_net [expr {$::env(LATE_DIODE_MACRO_NET) * $dbu}]
+
+proc late_has_diode {net x y} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getMaster] ne $::late_diode} continue
+    lassign [$inst getLocation] dx dy
+    if {abs($dx - $x) <= $::late_reach && abs($dy - $y) <= $::late_reach} { return 1 }
+  }
+  return 0
+}
+
+proc late_add_diode {net name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::late_diode $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+global_route -start_incremental
+
+# gates behind input ports
+set ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] in {clk reg_clk}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [$inst getMaster] eq $::late_diode} continue
+    lassign [$inst getLocation] x y
+    if {[late_has_diode $net $x $y]} continue
+    late_add_diode $net late_port_antenna_[incr ports] $x $y
+  }
+}
+utl::info FLW 970 "late antenna diodes beside $ports gates behind input ports"
+
+# SRAM inputs on long nets, just outside the macro's edge nearest the pin
+set pins 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      set place [$other getBBox]
+      lappend xs [expr {([$place xMin] + [$place xMax]) / 2}]
+      lappend ys [expr {([$place yMin] + [$place yMax]) / 2}]
+    }
+    foreach term [$net getBTerms] {
+      set place [$term getBBox]
+      lappend xs [$place xMin]
+      lappend ys [$place yMin]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] < $macro_net} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gaps [list [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north \
+                   [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east]
+    set side [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+    switch $side {
+      south { set y [expr {[$box yMin] - [$::late_diode getHeight] - $dbu}] }
+      north { set y [expr {[$box yMax] + $dbu}] }
+      west  { set x [expr {[$box xMin] - [$::late_diode getWidth] - $dbu}] }
+      east  { set x [expr {[$box xMax] + $dbu}] }
+    }
+    if {[late_has_diode $net $x $y]} continue
+    late_add_diode $net late_macro_antenna_[incr pins] $x $y
+  }
+}
+utl::info FLW 971 "late antenna diodes beside $pins SRAM inputs on nets over $::env(LATE_DIODE_MACRO_NET) um"
+
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental
