@@ -35,7 +35,11 @@ set_input_delay {*}$reg_at -min 0.5 [get_ports {reg_req reg_we reg_addr* reg_wda
 set_output_delay {*}$reg_at -max 20.0 [get_ports {reg_ack reg_rdata* reg_irq}]
 set_output_delay {*}$reg_at -min 0.0 [get_ports {reg_ack reg_rdata* reg_irq}]
 
-# With test_mode high the resets drive every flop directly. They stay asynchronous
-# to the shift clocks, so they are bounded with no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# resets
+# With test_mode high the resets drive every flop directly. The tester drives
+# them in step with the shift clocks, so they take the same 40% budget, and
+# recovery and removal are checked.
+set_input_delay {*}$clk_at -max 20.0 [get_ports rst_n]
+set_input_delay {*}$clk_at -min 0.5 [get_ports rst_n]
+set_input_delay {*}$reg_at -max 20.0 [get_ports reg_rst_n]
+set_input_delay {*}$reg_at -min 0.5 [get_ports reg_rst_n]

@@ -7,7 +7,8 @@ from check_floorplan import (arguments, check_layers, check_outline, check_suppl
                              is_fixed, note, settings, signal_pins, um)
 
 ASPECT = 1.5
-ASPECT_TOLERANCE = 0.05
+# one row of 3.78 um in about 3,047 um of height
+ASPECT_TOLERANCE = 0.002
 SIDE_MARGIN_UM = (55.0, 65.0)
 SOUTH_MARGIN_MIN_UM = 40.0
 MARGIN_TOLERANCE_UM = 0.5

@@ -41,11 +41,16 @@ lef = "$partition/bpa_partition.lef"
 gds = "$partition/6_final.gds"
 lib = { slow = "$partition/bpa_partition_slow.lib", typical = "$partition/bpa_partition_typ.lib", fast = "$partition/bpa_partition_fast.lib" }
 
-# the supply enters only at the five taps of each rail on TopMetal2
+# the supply enters only at the five taps of each rail on TopMetal2, and the
+# power is the peak workload's, while a column of u_part0 retires and the
+# next chirp loads with every lane scattering
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 762.32, 2974.98], ["TopMetal2", 2286.96, 2974.98], ["TopMetal2", 3811.60, 2974.98], ["TopMetal2", 1524.64, 15.00], ["TopMetal2", 3049.28, 15.00]]
-sources.VSS = [["TopMetal2", 862.32, 2974.98], ["TopMetal2", 2386.96, 2974.98], ["TopMetal2", 3911.60, 2974.98], ["TopMetal2", 1624.64, 15.00], ["TopMetal2", 3149.28, 15.00]]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+sources.VDD = [["TopMetal2", 762.32, 3031.66], ["TopMetal2", 2286.96, 3031.66], ["TopMetal2", 3811.60, 3031.66], ["TopMetal2", 1524.64, 15.00], ["TopMetal2", 3049.28, 15.00]]
+sources.VSS = [["TopMetal2", 862.32, 3031.66], ["TopMetal2", 2386.96, 3031.66], ["TopMetal2", 3911.60, 3031.66], ["TopMetal2", 1624.64, 15.00], ["TopMetal2", 3149.28, 15.00]]
 
 # chains 8 and 9 are stitched on the placed database, from the RTL's scan ports
 [[inserted]]

@@ -36,16 +36,18 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 export CORNERS = slow fast
 
 # floorplan
-# margins, channel and spine around the partition's outline
+# margins and channel around the partitions set the width, and the height is
+# the most whole rows within two thirds of it (3:2); the spine takes what the
+# partition rows and the margins leave, in whole rows
 export TOP_MARGIN_WEST = 60.0
 export TOP_MARGIN_SOUTH = 41.58
 export TOP_MARGIN_NORTH = 30.24
 export TOP_CHANNEL = 29.5
-export TOP_SPINE = 699.3
 export TOP_SRAM_GAP = 10.0
 PARTITION_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PARTITION_LEF))
 TOP_WIDTH := $(shell echo $(PARTITION_SIZE) | awk '{printf "%.2f", 0.48 * int((2 * $(TOP_MARGIN_WEST) + 2 * $$1 + $(TOP_CHANNEL)) / 0.48 + 0.999)}')
-TOP_HEIGHT := $(shell echo $(PARTITION_SIZE) | awk '{printf "%.2f", 3.78 * int(($(TOP_MARGIN_SOUTH) + 2 * $$2 + $(TOP_SPINE) + $(TOP_MARGIN_NORTH)) / 3.78 + 0.999)}')
+TOP_HEIGHT := $(shell awk 'BEGIN {printf "%.2f", 3.78 * int($(TOP_WIDTH) / 1.5 / 3.78)}')
+export TOP_SPINE := $(shell echo $(PARTITION_SIZE) | awk '{printf "%.2f", 3.78 * int(($(TOP_HEIGHT) - $(TOP_MARGIN_SOUTH) - $(TOP_MARGIN_NORTH) - 2 * $$2) / 3.78)}')
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 # The rows stop one row short of the south and north edges, so that the rails'
 # via stacks to the TopMetal1 straps stay inside the die.
@@ -115,6 +117,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # repair works to 85% of each antenna ratio (antenna_margin.tcl)
 export TOP_ANTENNA_MARGIN = 15
+# diodes after the last repair, beside input gates and far-fed SRAM pins
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/late_diodes.tcl
+export LATE_DIODE_REACH = 5
+export LATE_DIODE_MACRO_NET = 40
 
 # detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

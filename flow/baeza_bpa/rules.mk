@@ -27,11 +27,12 @@ TOP_VIEWS = $(addprefix $(TOP_PARTITION_VIEWS)/bpa_partition,.lef _slow.lib _typ
 TOP_SYNTH_INPUTS = $(addprefix $(TOP_ROOT)/,$(TOP_RTL_FILES)) \
   $(TOP_ROOT)/constraints/baeza_bpa_func.sdc $(TOP_PARTITION_VIEWS)/bpa_partition_slow.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash $(TOP_VIEWS) $(TOP_ROOT)/flow/common/tracks.tcl \
-  $(addprefix $(TOP_FLOW_DIR)/,scan_replace.tcl test_free.tcl outline.tcl pins.tcl macro_place.tcl pdn.tcl taps.tcl)
+  $(addprefix $(TOP_FLOW_DIR)/,scan_replace.tcl test_free.tcl outline.tcl pins.tcl macro_place.tcl pdn.tcl taps.tcl strap_ends.tcl)
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_ROOT)/flow/common/fastroute.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,keepout.tcl scan_stitch.tcl place_repair.tcl)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(addprefix $(TOP_FLOW_DIR)/,clock_trunk.tcl clock_balance.tcl)
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(TOP_FLOW_DIR)/antennas.tcl $(TOP_FLOW_DIR)/antenna_margin.tcl
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(TOP_FLOW_DIR)/antennas.tcl $(TOP_FLOW_DIR)/antenna_margin.tcl \
+  $(TOP_ROOT)/flow/common/late_diodes.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.hash $(TOP_PARTITION_VIEWS)/6_final.gds $(TOP_FLOW_DIR)/clock_report.tcl
 TOP_VIEWS_INPUTS = $(TOP_STAMPS)/final.hash $(TOP_FLOW_DIR)/views.tcl $(TOP_ROOT)/constraints/baeza_bpa_func.sdc

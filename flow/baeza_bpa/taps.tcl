@@ -136,3 +136,5 @@ foreach tap $taps {
   $pin setPlacementStatus FIRM
   utl::info FLW 911 "$net tap on the $edge edge at x [expr {$x / double($dbu)}] um"
 }
+
+source $::env(FLOW_DIR)/strap_ends.tcl

@@ -1,5 +1,7 @@
 set results $::env(RESULTS)
 set corner $::env(CORNER)
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : $results}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macro RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -18,22 +20,33 @@ array set sram_lib {
 }
 read_liberty $platform/lib/$stdcell_lib($corner).lib
 read_liberty $sram/lib/${macro}_$sram_lib($corner).lib
-read_db $results/6_final.odb
+read_db $results/$stage.odb
 
-# routed constraints without a driver on the clock port
-set ::clock_tree_built 1
+# constraints without a driver on the clock port
 set ::timing_view 1
-read_sdc $::env(PROJECT_ROOT)/constraints/bpa_partition_func.sdc
-read_spef $results/6_final.spef
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_ROOT)/constraints/bpa_partition_func.sdc
+  read_spef $results/6_final.spef
+} else {
+  # Placement-stage views let the top's CI run start without a routed
+  # partition. The clock stays ideal and the wires are estimated, so every
+  # figure of the top that rests on them is an estimate.
+  read_sdc $::env(PROJECT_ROOT)/constraints/bpa_partition_func.sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 # The test controls are left free, so that the view keeps the arcs of every
 # mode: the scan path into scan_in and out of scan_out through the chain's
 # last AND with scan_en, and the memory test path behind bist_mode. The top
 # holds them by case analysis in each of its modes.
 unset_case_analysis [get_ports {scan_en bist_mode}]
-set_propagated_clock [all_clocks]
+if {$stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name bpa_partition_$corner $results/bpa_partition_$corner.lib
+write_timing_model -library_name bpa_partition_$corner $views/bpa_partition_$corner.lib
 if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $results/bpa_partition.lef
+  write_abstract_lef -bloat_occupied_layers $views/bpa_partition.lef
 }

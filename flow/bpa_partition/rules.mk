@@ -21,7 +21,7 @@ PARTITION_PLACE_SCRIPTS = flow/common/tracks.tcl flow/common/fastroute.tcl \
 PARTITION_CTS_INPUTS = flow/bpa_partition/cts.mk flow/bpa_partition/post_cts.tcl flow/bpa_partition/clock_balance.tcl
 PARTITION_ROUTE_INPUTS = flow/bpa_partition/route.mk flow/bpa_partition/global_route.tcl flow/common/late_diodes.tcl
 
-.PHONY: synth-partition place-partition check-partition early-partition abstract-partition report-partition
+.PHONY: synth-partition place-partition check-partition early-partition abstract-partition place-views-partition report-partition
 
 $(STAMPS)/partition-synth.hash: FORCE
 	$(call input_hash,$@,$(PARTITION_SOURCES) $(PARTITION_SDC) $(PARTITION_SETTINGS),$(abspath $(PARTITION_RTL_DIR)) $(PARTITION_RTL))
@@ -110,6 +110,20 @@ $(STAMPS)/partition-abstract.done: $(STAMPS)/partition-final.done $(STAMPS)/part
 	touch $@
 
 abstract-partition: $(STAMPS)/partition-abstract.done
+
+# LEF and Liberty views of the placed partition, for the top's CI run
+PARTITION_PLACE_VIEWS = $(abspath $(BUILD))/bpa_partition_place_views
+
+$(STAMPS)/partition-place-views.done: $(STAMPS)/partition-place.done $(STAMPS)/partition-abstract.hash
+	mkdir -p $(PARTITION_PLACE_VIEWS)
+	for corner in slow typ fast; do \
+	  RESULTS=$(PARTITION_RESULTS) VIEWS=$(PARTITION_PLACE_VIEWS) STAGE=3_place CORNER=$$corner PROJECT_ROOT=$(CURDIR) \
+	    openroad -no_init -exit -threads $(PARTITION_THREADS) flow/bpa_partition/abstract.tcl \
+	    > $(PARTITION_PLACE_VIEWS)/abstract_$$corner.log 2>&1 || { tail $(PARTITION_PLACE_VIEWS)/abstract_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+place-views-partition: $(STAMPS)/partition-place-views.done
 
 # insertion and spread, one corner a session
 PARTITION_CLOCK_STAGE ?= 6_final
