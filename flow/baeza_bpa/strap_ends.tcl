@@ -143,10 +143,15 @@ foreach net_name {VDD VSS} {
 
     # a segment with no TopVia2 only ties Metal1 rails together
     if {[llength $vias] == 0} {
-      foreach shape [$wire getWires] {
-        if {[$shape isVia] && [touches [box_of $shape] [list $x1 $y1 $x2 $y2] 0]} { odb::dbSBox_destroy $shape }
-      }
       odb::dbSBox_destroy $segment
+      foreach stack_wire [$net getSWires] {
+        foreach shape [$stack_wire getWires] {
+          lassign [box_of $shape] sx1 sy1 sx2 sy2
+          if {$sx1 < $x1 || $sx2 > $x2 || $sy1 < $y1 || $sy2 > $y2} continue
+          if {![$shape isVia] && [[$shape getTechLayer] getName] eq "Metal1"} continue
+          odb::dbSBox_destroy $shape
+        }
+      }
       incr removed
       utl::info FLW 923 [format "%s TopMetal1 piece at x %.2f, y %.2f to %.2f reaches no TopMetal2 and is taken out" \
         $net_name [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}]]
