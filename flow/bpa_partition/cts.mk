@@ -12,6 +12,8 @@ export POST_CTS_TCL = $(PARTITION_DIR)/post_cts.tcl
 export PARTITION_CONSTRAINTS = $(SDC_FILE)
 
 # Hold into the SRAMs' data pins lost 0.106 ns between the repair at global
-# route (+0.113 ns) and sign-off's extraction (+0.007 ns), so both repairs aim
-# 0.25 ns above zero.
-export HOLD_SLACK_MARGIN = 0.25
+# route (+0.113 ns) and sign-off's extraction (+0.007 ns), so repair aims
+# 0.15 ns higher there (post_cts.tcl). A margin of 0.25 ns everywhere took
+# 6,468 hold buffers, against 666 at 0.12 ns.
+export HOLD_SLACK_MARGIN = 0.12
+export PARTITION_SRAM_HOLD_MARGIN = 0.15

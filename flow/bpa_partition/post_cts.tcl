@@ -17,6 +17,11 @@ clock_balance::run clk 0.12 6
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_CONSTRAINTS)
 
+# extra hold margin at the SRAMs' clock pins, kept in the stages' constraints
+set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *CLK"]
+set_clock_uncertainty -hold [expr {0.05 + $::env(PARTITION_SRAM_HOLD_MARGIN)}] $sram_clocks
+utl::info FLW 930 "hold uncertainty [expr {0.05 + $::env(PARTITION_SRAM_HOLD_MARGIN)}] ns at [llength $sram_clocks] SRAM clock pins"
+
 # setup and hold at both corners
 estimate_parasitics -placement
 repair_timing_helper
