@@ -44,6 +44,13 @@ output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# peak workload of the top bench, while this copy retires a column and the
+# next chirp loads with every lane scattering
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 # the chains are stitched on the placed database, from the RTL's scan ports
 [[inserted]]
 hold = { scan_en = 0 }

@@ -163,6 +163,23 @@ module bpa_tb;
       fail("reg_ack high while reg_rst_n is asserted");
   end
 
+  // column and chirp times at the ports
+  real column_start_ns[$];
+  real column_end_ns[$];
+  int column_number[$];
+  int started_column = -1;
+  real load_start_ns[$];
+  real load_end_ns[$];
+
+  always @(posedge clk) begin
+    if (armed && rst_n && s_axis_tvalid && s_axis_tready) begin
+      if (s_axis_tuser)
+        load_start_ns.push_back($realtime);
+      if (s_axis_tlast)
+        load_end_ns.push_back($realtime);
+    end
+  end
+
   // output checker
   int ready_percent = 100;
   int unsigned ready_random = 32'h1234_5678;
@@ -198,6 +215,14 @@ module bpa_tb;
           fail($sformatf("unexpected output word %h", {m_axis_tlast, m_axis_tdata}));
         end else begin
           word = expected.pop_front();
+          if (column_word == 0) begin
+            column_start_ns.push_back($realtime);
+            started_column = int'(word.column);
+          end
+          if (word.last) begin
+            column_end_ns.push_back($realtime);
+            column_number.push_back(int'(word.column));
+          end
           if ({m_axis_tlast, m_axis_tdata} !== {word.last, word.data})
             fail($sformatf("column %0d word %0d: got last %b data %h, expected last %b data %h", word.column, column_word, m_axis_tlast, m_axis_tdata, word.last, word.data));
           column_word = word.last ? 0 : column_word + 1;
@@ -636,6 +661,37 @@ module bpa_tb;
     end
   endtask
 
+  // peak window: a column of partition 0 leaves while a chirp scatters and the next one loads
+  task automatic peak_window();
+    int pick;
+    bit loading;
+    real start_ns;
+    real end_ns;
+    pick = -1;
+    for (int k = column_end_ns.size() / 2; k < column_end_ns.size() && pick < 0; k++)
+      if (column_number[k] % 4 == 0)
+        pick = k;
+    if (pick < 0 || column_start_ns.size() != column_end_ns.size()) begin
+      fail("no column of partition 0 for the peak window");
+      return;
+    end
+    start_ns = column_start_ns[pick];
+    end_ns = column_end_ns[pick];
+    loading = 0;
+    for (int i = 0; i < load_start_ns.size() && i < load_end_ns.size(); i++)
+      if (load_start_ns[i] < start_ns && load_end_ns[i] > end_ns)
+        loading = 1;
+    if (!loading)
+      fail($sformatf("no chirp loads all through column %0d", column_number[pick]));
+
+    // column k is retired by chirp k, which still scatters
+    if (pick >= done_times.size() || done_times[pick] <= end_ns)
+      fail($sformatf("chirp %0d done before column %0d has left", pick, column_number[pick]));
+    $display("workload: peak window on column %0d, %0d cycles", column_number[pick], longint'((end_ns - start_ns) / period_ns + 0.5));
+    $display("FIGURE peak_start_ns %0d", longint'($floor(start_ns)));
+    $display("FIGURE peak_end_ns %0d", longint'($ceil(end_ns)));
+  endtask
+
   task automatic test_workload();
     int count;
     longint longest;
@@ -671,6 +727,7 @@ module bpa_tb;
       $display("FIGURE steady_start_ns %0d", longint'(done_times[0]));
       $display("FIGURE steady_end_ns %0d", longint'(done_times[done_times.size() - 1]));
     end
+    peak_window();
     if (longest * 4 * lanes * 8 > 8192 * 10)
       fail($sformatf("chirp_cycles %0d above the limit of %0d", longest, 8192 * 10 / (8 * 4 * lanes)));
   endtask
@@ -778,6 +835,7 @@ module bpa_tb;
   endtask
 
   task automatic test_pitch();
+    geometry_t g;
     start_watchdog(1200.0);
     ready_percent = 100;
     power_on();
@@ -794,8 +852,11 @@ module bpa_tb;
     for (int i = 0; i < 4; i++)
       order_round();
     wait_chirps_done("pitch order rounds");
-    reg_write(ADDR_WINDOW, window_word(0, 0));
-    reg_write(ADDR_COMMIT, 32'd1);
+
+    // empty chirps retire the window, with bin 0 on valid rows of most columns
+    g = nominal_geometry();
+    g.window = window_word(0, 0);
+    commit_geometry(g);
     retire_window();
     wait_idle("pitch end");
     $display("pitch: %0d chirps, %0d valid updates, %0d words checked", chirps, valid_updates, words_checked);
@@ -1221,6 +1282,12 @@ module bpa_tb;
     reg_rst_n = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
+
+    // the first run is cut by a reset, so every controller starts again from mid-march
+    wait_cycles(random_range(300, 8000));
+    if (bist_done)
+      fail("bist_done high in the first run");
+    bist_reset(1'b1);
     run_bist("first run", length);
     $display("bist: done after %0d cycles, fail %b", length, bist_fail);
     wait_cycles(50);
@@ -1299,12 +1366,19 @@ module bpa_tb;
     power_on();
     start_traffic_setup(1);
 
-    // rst_n alone in mid-traffic
+    // rst_n alone in mid-traffic, while a column of partition 0 leaves
     delay = random_range(1500, 4000);
     fork
       stream_chirps(30, SAMPLES_BIG, 0);
       begin
+        int starts;
         wait_cycles(delay);
+        starts = column_start_ns.size();
+        while (column_start_ns.size() == starts || started_column % 4 != 0) begin
+          starts = column_start_ns.size();
+          @(posedge clk);
+        end
+        wait_cycles(random_range(0, 60));
         #(period_ns * real'(random_range(10, 90)) / 100.0);
         core_reset(0.0);
         reg_write(ADDR_CTRL, 32'h1);
