@@ -32,6 +32,8 @@ endif
 -include scripts/sim_checks.mk
 -include scripts/phys_checks.mk
 -include scripts/antenna_checks.mk
+-include scripts/handoff.mk
+-include scripts/netlist_sims.mk
 
 clean:
 	rm -rf $(BUILD)
@@ -81,9 +83,12 @@ signoff-summary: signoff-own
 	@cat $(SIGNOFF_STATUS)/*.rc | grep -qv '^0$$' && { echo "sign-off: some steps failed (see $(SIGNOFF_STATUS))"; exit 1; } || echo "sign-off: every step passed"
 
 # continuous integration: models, bench, mutants, the partition through
-# placement and the early sign-off of every level
+# placement, the top placed on the placed partition's views, and the early
+# sign-off of both placed levels. The top's placement rests on views with an
+# ideal clock and estimated wires, so its figures are estimates.
 LANES := $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' rtl/bpa_pkg.sv)
 CI = build/ci
+CI_TOP = $(abspath $(CI))/flowtop
 
 .PHONY: ci ci-verify ci-flow
 ci: ci-verify ci-flow
@@ -94,6 +99,8 @@ ci-verify:
 	signoff run signoff/baeza_bpa.toml --only lock,design,bench,coverage,mutants --out $(CI)/baeza_bpa
 	signoff run signoff/bpa_partition.toml --only lock,design,bench,coverage,mutants --out $(CI)/bpa_partition
 
-ci-flow: place-partition place-top
+ci-flow: place-views-partition
 	signoff run signoff/bpa_partition.toml --early $(PARTITION_RESULTS)/3_place.odb --out $(CI)/bpa_partition.early
-	signoff run signoff/baeza_bpa.toml --early $(TOP_RESULTS)/3_place.odb --out $(CI)/baeza_bpa.early
+	$(MAKE) --no-print-directory place-top TOP_WORK=$(CI_TOP) TOP_PARTITION_VIEWS=$(PARTITION_PLACE_VIEWS) TOP_PARTITION_TARGET=
+	signoff run signoff/baeza_bpa.toml --early $(CI_TOP)/results/ihp-sg13g2/baeza_bpa/base/3_place.odb \
+	  -D partition=$(PARTITION_PLACE_VIEWS) --out $(CI)/baeza_bpa.early

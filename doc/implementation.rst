@@ -49,6 +49,11 @@ The top is a 3:2 rectangle. Two partitions sit north of the spine in R0 and two
 south of it in MX, so that all four face the spine with their pin edges. The
 channel between the two partitions of a row is at most 30 um.
 
+The width follows from the partitions, the channel and the side margins, and is
+rounded up to the 0.48 um site. The height is the largest whole number of
+3.78 um rows within two thirds of the width. The spine takes the height that
+the partition rows and the south and north margins leave, in whole rows.
+
 .. list-table::
    :header-rows: 1
 
@@ -56,14 +61,16 @@ channel between the two partitions of a row is at most 30 um.
      - Sum
      - Size
    * - Width
-     - 60 + 2,210 + 30 + 2,210 + 60
-     - 4,571 um
+     - 60 + 2,212.0 + 29.5 + 2,212.0 + 60, to the site
+     - 4,573.92 um
    * - Height
-     - 42 + 1,108 + 699 + 1,108 + 34
-     - 2,990 um
+     - 41.6 + 1,108.4 + 756.0 + 1,108.4 + 32.3
+     - 3,046.68 um
 
-The aspect ratio is 1.53. The margins are rounded up to whole rows, and the
-channels are 29.8 um.
+The aspect ratio is 1.501 and the die area 13,935,213 um2, within the
+specification's 13,950,000 um2. Whole rows allow the ratio to lie up to one
+row (0.002) from 3:2, which the top's floorplan check holds. The channels are
+29.8 um.
 
 The spine holds the top's logic from west to east in data-flow order: chirp
 input and range-profile macros, rotator, broadcast and scroll control, then
