@@ -935,6 +935,10 @@ def main():
             fail(f"{net}: the solution misses Kirchhoff's current law by {error:.1e} of the total current")
             continue
         judge(net, network, result, owners, placements, report)
+        # every node's drop, for the map that scripts/ir_map.py draws
+        os.makedirs(args.out, exist_ok=True)
+        numpy.savez_compressed(os.path.join(args.out, f"drop_{net}.npz"), x=network.node_x, y=network.node_y,
+                               drop=result["drop"], layer=network.node_layer)
     finish(args, report)
 
 
