@@ -1,0 +1,65 @@
+CI on a clean clone
+===================
+
+CI had routed the partition to make the top's timing views, and a clean clone
+took about 51 minutes. It now writes placement-stage views of the partition
+(``make place-views-partition``: ideal clock, wires estimated from placement,
+one OpenROAD session a corner), places the top on them in a folder of its own
+(``build/ci/flowtop``), and runs ``signoff run --early`` on both placed levels.
+The top's early figures therefore rest on an estimated partition view.
+
+A clone of commit 33793c5 with an empty ``build/`` ran ``make -j2 ci`` with
+an empty ``HOME``. A whole ``make -j2 signoff`` (eight flow threads a level)
+and a mutants run ran on the machine at the same time, so the figures are
+those of a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start to end
+     - Time
+   * - partition synthesis
+     - 06:26:23 to 06:28:43
+     - 2 min 20 s
+   * - ``signoff run --only lock,design,bench,coverage,mutants``, top, beside the flow
+     - to 06:34:56
+     - 8 min 33 s (mutants 508 s)
+   * - the same, partition, beside the flow
+     - to 06:40:52
+     - 5 min 56 s (mutants 354 s)
+   * - partition floorplan and placement, with its floorplan check
+     - to 06:41:55
+     - 13 min 12 s (global placement 6 min 27 s)
+   * - placement-stage views, three corners
+     - to 06:42:27
+     - 32 s
+   * - partition ``--early``, top synthesis
+     - to 06:44:26
+     - 2 min
+   * - top floorplan
+     - to 06:46:06
+     - 1 min 40 s
+   * - top placement, with the top's floorplan check
+     - to 06:59:53
+     - 13 min 47 s (global placement 11 min 36 s)
+   * - top ``--early``
+     - to 07:00:17
+     - 24 s
+   * - whole run
+     -
+     - 33 min 54 s
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 508 s
+   PASS  mutants      2 of 2 items passed, 354 s
+   PASS  sdc          32 of 32 items passed, 71 s
+   PASS  sdc          33 of 33 items passed, 23 s
+   real	33m54.317s
+
+The aim of 20 minutes is not met. The critical path is the partition's and
+then the top's placement, each about 13 minutes, one after the other, while
+the mutants end within the partition's placement. The top's global placement
+takes most of its stage, in the routability-driven passes. The run was not
+repeated on an idle machine.

@@ -1,0 +1,147 @@
+Closure trials after run 3
+==========================
+
+Run 3 of ``make signoff`` (commit 8ed300f) left the top's mutants, the flat
+IR check and the strict antenna deck open. The runs below tried each fix on
+run 3's databases or on a rebuilt level before it went into the flow. Their
+build folders were lost when the machine was replaced, so the figures are
+those written down at the time, and no log excerpt is kept.
+
+Top outline and TopMetal1 strap ends
+------------------------------------
+
+The top was 1.530:1. With the width set by the partitions, the channel and
+the margins (4,573.92 um), the largest whole number of rows within two thirds
+of the width gives 3,046.68 um, a ratio of 1.501 (``doc/implementation.rst``).
+The top's floorplan check now allows the ratio to lie one row (0.002) from
+3:2. Run on run 3's floorplan it failed on the ratio, as it must.
+
+pdngen ended several TopMetal1 straps of the top short of any TopMetal2
+strap of their own net, so that a Metal1 rail of the margin carried current
+between straps (95.2% of the DC limit in run 3). ``strap_ends.tcl``, sourced
+at the end of the grid script, extends each loose TopMetal1 end to the nearest
+TopMetal2 strap of its net within one strap pitch and drops a TopVia2 there,
+and removes a TopMetal1 piece that reaches no TopVia2 at all. Its first
+version removed only the TopMetal1 piece and left the via stack beneath, which
+the flow's final report flagged (PSM-0069, an unconnected via). It now
+removes every non-Metal1 shape inside a removed piece.
+
+A trial of the 3:2 top on run 3's partition views, with the strap ends and
+the late diodes below, was routed to GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 3
+     - Trial
+   * - Tree stage slack, setup and hold
+     - not kept
+     - +0.269 ns and +0.101 ns
+   * - Global route overflow
+     - 0
+     - 0
+   * - Global route slack, setup and hold
+     - not kept
+     - +0.217 ns and +0.098 ns
+   * - TopMetal1 ends drawn and pieces removed
+     - none
+     - 6 and 8
+   * - Sign-off power and IR (``--only power,ir``), at the peak window
+     - 322.5 mW, 0.776% VDD (workload window)
+     - 378.9 mW, 0.791% VDD, 0.495% VSS
+   * - Flat IR check, merged grids
+     - fail, Metal1 rail at 95.2%
+     - pass, 1.271% VDD, 1.060% VSS
+   * - Worst Metal1 current density, flat
+     - 95.2% (top margin rail)
+     - 57.0% VSS, inside ``u_part3`` under a tap stub
+
+The flat check passed, but the worst Metal1 segment at 57.0% lies under the
+VDD tap stub at the south edge of ``u_part3``, so the margin to 60% is small.
+
+Peak power window
+-----------------
+
+The bench's ``test=workload`` run now prints the 127-cycle window in which
+partition 0 retires a column while every lane scatters and the next chirp
+loads. Both configurations take power over that window. On run 3's layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Workload window
+     - Peak window
+   * - Partition power
+     - 71.92 mW
+     - 83.95 mW
+   * - Top power
+     - 322.8 mW
+     - 380.5 mW
+   * - Top VDD drop
+     - 0.776%
+     - 0.985%
+
+The sustained-rate figure still comes from the whole ``test=workload`` run
+(704 cycles a chirp, 96.97%).
+
+Partition mutants without the extra bench
+-----------------------------------------
+
+The top bench's partition runs were extended (a reset during a column of
+partition 0, a BIST run reset mid-march, a change of pitch). With the
+partition's ``[[extra_bench]]`` left out, ``signoff run --only
+mutants,coverage`` on the partition caught 26 of 30 and 15 of 20, with 99.30%
+of lines and 98.44% of branches.
+
+Shift-mode resets
+-----------------
+
+``rst_n`` and ``reg_rst_n`` are now timed as shift-mode inputs against
+``clk`` and ``reg_clk`` (20 ns maximum and 0.5 ns minimum input delay). On run
+3's layout, a ``--only`` run of the shift mode gave +0.926 ns of removal and
++22.7 ns of recovery slack.
+
+Partition hold margin
+---------------------
+
+Run 3 held +0.007 ns of hold at the partition's sign-off. A partition rebuilt
+with ``HOLD_SLACK_MARGIN`` raised from 0.12 to 0.25 ns took 6,468 hold buffers
+(666 before) and rose to 59.45% utilization, with +0.198 ns setup and
++0.1375 ns hold at the flow's end. The worst hold paths end on the SRAMs'
+clock pins and inputs, whose arrival the flow's estimate and sign-off's
+extraction place furthest apart. The margin is back at 0.12 ns, and
+``post_cts.tcl`` adds 0.15 ns of hold uncertainty on the 16 SRAM clock pins
+alone (``PARTITION_SRAM_HOLD_MARGIN``). That rebuild was in detailed routing
+when the machine was replaced, so its first figures are those of run 4 in
+:doc:`signoff_make`.
+
+Late diodes
+-----------
+
+``late_diodes.tcl`` runs after the last repair at global route on both
+levels. It places a diode beside each gate on an input port's net that has
+none within 5 um, and beside each SRAM input whose net is longer than 150 um
+(partition) or 40 um (top) by half perimeter. The 0.25 ns partition placed
+204 port diodes and 169 SRAM-input diodes, and the trial top 2 and 324.
+
+Proof limit of the top's mutants
+--------------------------------
+
+At patience 3 (the configuration's) and at patience 15 (a scratch
+configuration, ``--only mutants``), signoff 1.6d wrote the same limits into
+every proof's command: ``prlimit --cpu=20`` for the proofs, and
+``prlimit --cpu=30`` for the analyses that set a mutant aside. The same seven
+mutants survived undecided, in 508 s at patience 3 and 475 s at patience 15.
+Counts of the limits in ``mutants/proofs/*.cmd`` of each run:
+
+.. code-block:: text
+
+   patience 3:   51 prlimit --cpu=20   15 prlimit --cpu=30
+   patience 15:  51 prlimit --cpu=20   15 prlimit --cpu=30
+   FAIL  mutants      1 of 2 items passed, 475 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+
+``tb/pending`` keeps the row, as a fault of the command, with each survivor's
+cause.
