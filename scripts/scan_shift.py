@@ -351,6 +351,11 @@ def main():
     floating = netlist_sim.floating_inputs(netlist_sim.Connectivity(everything[top], library), library)
     if floating:
         say("note: %d cell inputs of %s are open or undriven, among them %s" % (len(floating), top, ", ".join(floating[:3])))
+    traced = [chain for chain in chains if not chain.error]
+    if traced:
+        longest = max(traced, key=lambda chain: chain.flops)
+        say("chain lengths: %s flops" % ", ".join("%d" % chain.flops if not chain.error else "-" for chain in chains))
+        say("shift cycles a pattern: %d, the length of chain %d" % (longest.flops, longest.index))
     listing = os.path.join(args.out, "chains.txt")
     with open(listing, "w") as handle:
         for chain in chains:
@@ -392,6 +397,8 @@ def main():
         if line.startswith("SCAN chain"):
             body = line[5:]
             say(body if body.endswith(" 0 mismatches, 0 unknown") else "FAIL " + body)
+        elif line.startswith("SCAN period"):
+            say("shift clock " + line[5:])
         elif line == "SCAN PASS" or line.startswith("SCAN FAIL"):
             verdict = line
     say("simulation %.0f s" % seconds)

@@ -90,6 +90,7 @@ module scan_shift_tb;
     end
 
     // verdict
+    $display("SCAN period %0d ns, %0d clocks shifted", 2 * HALF_PERIOD, cycles);
     failing = 0;
     for (int k = 0; k < CHAINS; k++) begin
       if (length[k] > 0) begin
