@@ -284,3 +284,68 @@ Not checked or not ended
 - The strict antenna deck's six gates and the flat IR check's Metal1 rail
   (``tb/pending``).
 - The top's mutants, at 23 of 30 (``tb/pending``).
+
+Run 4, clean clone after the closure fixes
+------------------------------------------
+
+A clone of commit 76de313 with an empty ``build/`` ran ``make -j2 signoff
+RECORD=1`` at eight flow threads from 06:36. Commits 0b7b891 and cd2da2d,
+which changed only ``tb/pending``, the BIST and scan scripts and their
+benches, were pulled in before either level's run read them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - End
+   * - partition flow to GDS and views
+     - done, flow setup +0.36 ns
+     - 07:48
+   * - ``signoff run`` of ``bpa_partition``
+     - SIGNOFF PASS, 29 checks; setup +0.174 ns, hold +0.104 ns (was +0.007)
+     - 08:07
+   * - ``signoff run --release`` of ``bpa_partition``
+     - SIGNOFF PASS, 30 checks; mutants 26 of 30 and 15 of 20 on the main bench alone
+     - 08:40
+   * - top flow to GDS and views
+     - done; the tree stage took 40 min, 354 delay buffers in the balance
+     - 09:34
+   * - ``signoff run`` of ``baeza_bpa``
+     - SIGNOFF FAIL on electrical, slack and clocks; mutants open
+     - 10:47
+   * - own checks
+     - all pass but check-clock-tree and check-antenna-strict
+     - about 12:00
+
+.. code-block:: text
+
+   SIGNOFF PASS bpa_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL baeza_bpa (not signed off): 26 passed; failed: slack, clocks, electrical; open: mutants
+   fail slew/func/slow_1p08V_125C: 7 pins over; worst .../A_BIST_DIN[16] 0.631 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold10359/X 378 fF (at most 300)
+   fail hold/shift/fast_1p32V_m40C: -0.007629 ns, u_reg_port.read_hold[26] to u_reg_port.reg_rdata[26]
+   fail slew/func/typ_1p20V_25C: 967.21 ps (at most 150), u_reg_port.access_addr[4]$_DFFE_PP_/CLK; 4 of 2632 pins over
+   PASS  ir   drop/VDD 0.81692 % (at most 1); drop/VSS 0.51667 %
+   CHECK flat_ir PASS (VDD 1.311%, VSS 1.071%, worst Metal1 57.5%)
+   CHECK flat_timing PASS (slow setup +0.174 ns, fast hold +0.075 ns)
+   FAIL clk skew is 1.106 ns, above 0.7 ns, between u_reg_port.access_addr[4]$_DFFE_PP_/CLK and ...
+   CHECK antenna_strict FAIL: 2 gate shapes break the antenna rules, worst cumulative metal ratio 201.9
+
+The top's new misses have three causes, none of them seen on run 3's layout.
+Global route's hold repair put delay cells after the last design repair, on
+long nets that they then drive alone, and the late diodes load the SRAM
+inputs. The functional constraints keep ``clk`` and ``reg_clk`` apart, so no
+repair sees the read data paths that shift mode times in phase. And the placer
+left four ``clk`` registers of the register port in the margins, up to 1.3 mm
+from their own tree's leaf, which also gives the flat clock skew of 1.106 ns.
+
+``flow/baeza_bpa/eco.tcl`` is the fix, as a stage between routing and
+finishing: it moves those registers beside their leaf buffers, repairs slew
+and capacitance, puts a delay cell ahead of each read data register, repairs
+hold, and routes every signal net anew from its guide, since the router
+cannot read back its wires at off-grid macro and port pins (DRT-1010). One run
+of it on run 4's routed database, in a scratch folder, moved 4 registers,
+inserted 93 repair buffers, 32 delay cells and 53 hold buffers, and routed
+with no violation and no antenna error. It has not been through finishing
+or sign-off: that run is the next one.

@@ -128,4 +128,7 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/antenna_margin.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # finishing
+# the ECO on the routed top, before fill and extraction
+export TOP_ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
+
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PARTITION_VIEWS)/6_final.gds

@@ -34,7 +34,8 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(addprefix $(TOP_FLOW_DIR)/,clock_tru
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(TOP_FLOW_DIR)/antennas.tcl $(TOP_FLOW_DIR)/antenna_margin.tcl \
   $(TOP_ROOT)/flow/common/late_diodes.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.hash $(TOP_PARTITION_VIEWS)/6_final.gds $(TOP_FLOW_DIR)/clock_report.tcl
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.hash $(addprefix $(TOP_FLOW_DIR)/,eco.tcl outline.tcl)
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.hash $(TOP_PARTITION_VIEWS)/6_final.gds $(TOP_FLOW_DIR)/clock_report.tcl
 TOP_VIEWS_INPUTS = $(TOP_STAMPS)/final.hash $(TOP_FLOW_DIR)/views.tcl $(TOP_ROOT)/constraints/baeza_bpa_func.sdc
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top views-top check-top clean-top report-top
@@ -57,7 +58,10 @@ $(TOP_STAMPS)/grt.hash: $(TOP_STAMPS)/cts.hash FORCE
 $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/grt.hash FORCE
 	$(call input_hash,$@,$(TOP_ROUTE_INPUTS),$(call top_settings,finishing))
 
-$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.hash FORCE
+$(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/route.hash FORCE
+	$(call input_hash,$@,$(TOP_ECO_INPUTS),$(call top_settings,end))
+
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/eco.hash FORCE
 	$(call input_hash,$@,$(TOP_FINAL_INPUTS),$(call top_settings,end))
 
 $(TOP_STAMPS)/views.hash: $(TOP_STAMPS)/final.hash FORCE
@@ -95,10 +99,19 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/grt.hash
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_noeco.odb
+	touch $@
+
+# ECO on the routed top: registers out of the margins, slew and capacitance
+# repair on the extracted wires, and hold margin on the shift-mode read data
+# paths. It reads the route stage's database and writes 5_route.odb anew.
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.hash
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q "FLW-0962" $(TOP_WORK)/logs/ihp-sg13g2/baeza_bpa/base/5_4_eco.log
 	touch $@
 
 # fill, extraction, the final netlist and the GDS with the partitions' merged in
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS) clean_finish
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
@@ -138,5 +151,5 @@ TOP_SNAPSHOT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW
 report-top:
 	echo "read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def" | openroad -no_init -exit > $(TOP_WORK)/write_def.log 2>&1
 	$(PYTHON_EXE) $(TOP_ROOT)/flow/bpa_partition/snapshot.py $(TOP_WORK)/3_place.def $(TOP_ROOT)/runs/baeza_bpa_place.png $(TOP_SNAPSHOT_LEFS)
-	test ! -f $(TOP_RESULTS)/6_final.def || $(PYTHON_EXE) $(TOP_ROOT)/flow/bpa_partition/snapshot.py \
+	test ! -f $(TOP_RESULTS)/6_final.def || $(PYTHON_EXE) $(TOP_FLOW_DIR)/picture.py \
 	  $(TOP_RESULTS)/6_final.def $(TOP_ROOT)/runs/baeza_bpa_route.png $(TOP_SNAPSHOT_LEFS)

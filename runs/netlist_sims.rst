@@ -1,0 +1,39 @@
+BIST and scan on the final netlists, run 4
+==========================================
+
+``scripts/bist_netlist.py`` runs March C- from reset in ``mbist`` mode on each
+level's final netlist (sign-off's export of run 4), with the kit's SRAM
+models, and again with a copy of one model in which bit 13 of word 301 always
+stores a one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macros
+     - Good run
+     - Stuck bit
+   * - ``bpa_partition``
+     - 4 two-port
+     - done after 10,247 cycles, fail low, held 50 cycles
+     - fail rose after 1,122 cycles
+   * - ``baeza_bpa`` with four partitions
+     - 4 single-port, 16 two-port
+     - done after 10,251 cycles, fail low, held 50 cycles
+     - fail rose after 1,123 cycles
+
+The top's two builds took 3,426 s and 3,258 s in Verilator. ``make
+selftest-bist`` failed the check, as it must, on a missing netlist, on a
+netlist whose ``bist_done`` is left open, and on a stuck bit at word 600,
+which no read reaches.
+
+``make check-scan`` shifted every chain of both final netlists at 50 ns:
+
+.. code-block:: text
+
+   chain lengths: 2981, 2980, 2981, 2980, 2981, 2980, 2981, 2980, 1315, 1315 flops
+   shift cycles a pattern: 2981, the length of chain 0
+   chain 9: 1315 flops, 2 lockup latches
+   SCAN PASS
+
+The broken-chain run (``make selftest-scan``) was not run on run 4's netlist.

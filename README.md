@@ -10,14 +10,17 @@ of one hardened partition `bpa_partition` and 20 SRAMs.
 
 ![Routed top level](runs/baeza_bpa_route.png)
 
-The design is not signed off. `make -j2 signoff` has run end to end on both
-levels (`runs/signoff_make.rst`, run 3 at commit 8ed300f). The partition
-passes a whole sign-off run (SIGNOFF PASS). The top's run is SIGNOFF OPEN:
-every check passes but the mutants (23 of 30, 26 needed). Two own checks fail:
-the flat IR check on one top-level Metal1 rail (95.2% of the DC limit against
-60%), and the strict antenna deck on six gates, five of them inside SRAMs.
-The kit's extra DRC rules have not run to their end on the top. Every open
-item stands in `tb/pending` with its figure.
+The design is not signed off. Run 4 of `make -j2 signoff`, from a clean clone
+of commit 76de313 (`runs/signoff_make.rst`), gives SIGNOFF PASS on the
+partition, and `signoff run --release` on it passes too. The top's run is
+SIGNOFF FAIL: slew at 7 SRAM inputs and one net's capacitance, a shift-mode
+hold miss of 7.6 ps, and the clock slew of four registers that the placer
+left in the margins, with the mutants open (23 of 30, a proof limit of the
+command). The own checks pass but the flat clock skew (1.106 ns, the same four
+registers) and the strict antenna deck (2 shapes, worst ratio 201.9). An ECO
+stage on the routed top (`flow/baeza_bpa/eco.tcl`) addresses the first three
+and routed clean once, but has not been through sign-off. Every open item
+stands in `tb/pending` with its figure. Release 1.0 is not marked.
 
 ## RTL freeze
 
@@ -28,6 +31,8 @@ and 99.1% of branches on the top) is judged in CI by `signoff run --only
 lock,design,bench,coverage,mutants` on both levels.
 
 ## Targets and results
+
+The table gives run 3's figures (commit 8ed300f) where no later run is named. Run 4's figures are in `runs/signoff_make.rst`, `runs/power_integrity.rst` and `runs/netlist_sims.rst`: partition setup +0.174 ns and hold +0.104 ns, top setup +0.305 ns, flat fast hold +0.075 ns, flat IR 1.311% VDD and 1.071% VSS with the worst Metal1 at 57.5%, top power 382.4 mW at the peak window.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -60,7 +65,7 @@ lock,design,bench,coverage,mutants` on both levels.
 | `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
 | `flow/` | OpenROAD-flow-scripts configurations and hook scripts of both levels |
 | `designs/`, `signoff/` | sign-off descriptions, configurations and the specification's limits |
-| `scripts/` | floorplan checks, the own sign-off checks (scan shift, four-state reset, flat timing, clock tree, final floorplan, trunk, current density, flat IR, strict antenna rules) with their self-tests, and the sine table generator |
+| `scripts/` | floorplan checks, the own sign-off checks (scan shift, memory BIST, four-state reset, flat timing, clock tree, final floorplan, trunk, current density, flat IR, strict antenna rules) with their self-tests, the hand-off collection, and the sine table generator |
 | `doc/` | specification, interface, implementation plan, integration notes, design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tests/cases/` | the project's own stimulus files with the model's expected output |
@@ -76,12 +81,17 @@ in `$PDK_ROOT`.
 
 The test command, which `.ci/run` calls, is
 
-    make ci
+    make -j2 ci
 
-It runs the model's self-test and cycle estimate, `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, the partition to its
-routed timing views, the top through placement, the floorplan checks of both
-levels, and the early sign-off of both placed levels. Results go to `build/`.
+It runs the model's self-test and cycle estimate and `signoff run --only
+lock,design,bench,coverage,mutants` on both levels, and beside them the
+partition through placement with its floorplan check, the partition's
+placement-stage timing views, the top placed on those views with its
+floorplan check, and `signoff run --early` on both placed levels. The top's
+placement rests on a partition view with an ideal clock and estimated wires,
+so its early figures are estimates. A clean clone took 33 min 54 s while a
+whole `make signoff` ran beside it (`runs/ci_time.rst`), against the 20
+minutes aimed at. Results go to `build/`.
 
 The main flow targets are listed below. Each stage reruns only when the
 content of its inputs changes.
@@ -92,7 +102,9 @@ content of its inputs changes.
 | `make abstract-partition` | the partition's LEF and one Liberty view per corner, from the routed database |
 | `make gds-top` | the top routed with the partitions' views, its GDS with theirs merged, and its own views |
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each level in `func`, `shift` and `mbist` (the partition's beside the top's flow), then the own checks; `RECORD=1` renews `runs/signoff.csv`. From an empty `build/` the levels take about two hours, DRC included, and the own checks about 45 minutes more |
-| `make selftest-scan selftest-xprop phys-selftests selftest-antenna-strict` | each own check run on a damaged input, passing only when the check fails |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/`, listed in its `MANIFEST.txt` (see `doc/integration.rst`) |
+| `make check-bist` | memory BIST on the final netlists of both levels, and a run with a stuck SRAM bit that must raise `bist_fail` |
+| `make selftest-scan selftest-xprop selftest-bist phys-selftests selftest-antenna-strict` | each own check run on a damaged input, passing only when the check fails |
 
 ## Open items
 
