@@ -1,4 +1,4 @@
-source $::env(FLOW_DIR)/antenna_margin.tcl
+source $::env(PROJECT_ROOT)/flow/common/antenna_margin.tcl
 
 # The partition's abstract states no antenna areas, so the router's checker
 # cannot see the gates behind its inputs nor the driver of its outputs. A diode

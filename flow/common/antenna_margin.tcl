@@ -6,6 +6,6 @@
 if {[info commands flow_repair_antennas] eq ""} {
   rename repair_antennas flow_repair_antennas
   proc repair_antennas {args} {
-    flow_repair_antennas {*}$args -ratio_margin $::env(TOP_ANTENNA_MARGIN)
+    flow_repair_antennas {*}$args -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
   }
 }
