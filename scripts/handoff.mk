@@ -56,8 +56,30 @@ define handoff_level
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode),$(4)/$(mode)/$(HANDOFF_SDC_CORNER)/effective.sdc))
 endef
 
-.PHONY: handoff
-handoff:
+.PHONY: handoff handoff-current selftest-handoff
+# The stages that make each view, then each level's sign-off again unless its
+# report was made from the present GDS (content, not dates). Set HANDOFF_DEPS
+# empty to collect from a build made elsewhere.
+HANDOFF_DEPS ?= gds-partition abstract-partition gds-top views-top
+handoff-current: $(HANDOFF_DEPS)
+	@$(PYTHON_EXE) scripts/signoff_current.py $(HANDOFF_PART_SIGNOFF)/report.json $(HANDOFF_PART_RESULTS)/6_final.gds || \
+	  signoff run signoff/bpa_partition.toml --out $(HANDOFF_PART_SIGNOFF)
+	@$(PYTHON_EXE) scripts/signoff_current.py $(HANDOFF_TOP_SIGNOFF)/report.json $(HANDOFF_TOP_RESULTS)/6_final.gds || \
+	  signoff run signoff/baeza_bpa.toml --out $(HANDOFF_TOP_SIGNOFF)
+
+# the staleness test must fail on a report of other content
+selftest-handoff:
+	@rm -rf $(HANDOFF_OUT)/selftest && mkdir -p $(HANDOFF_OUT)/selftest
+	@echo one > $(HANDOFF_OUT)/selftest/view.gds
+	@echo '{"inputs": {"$(HANDOFF_OUT)/selftest/view.gds": "'$$(echo two | sha256sum | cut -c1-64)'"}}' > $(HANDOFF_OUT)/selftest/report.json
+	@if $(PYTHON_EXE) scripts/signoff_current.py $(HANDOFF_OUT)/selftest/report.json $(HANDOFF_OUT)/selftest/view.gds; then \
+	  echo "FAIL self-test handoff: a report of other content passed"; exit 1; fi
+	@echo '{"inputs": {"$(HANDOFF_OUT)/selftest/view.gds": "'$$(sha256sum $(HANDOFF_OUT)/selftest/view.gds | cut -c1-64)'"}}' > $(HANDOFF_OUT)/selftest/report.json
+	@$(PYTHON_EXE) scripts/signoff_current.py $(HANDOFF_OUT)/selftest/report.json $(HANDOFF_OUT)/selftest/view.gds || \
+	  { echo "FAIL self-test handoff: a report of the same content failed"; exit 1; }
+	@echo "PASS self-test handoff"
+
+handoff: handoff-current
 	@missing=0; \
 	for file in $(HANDOFF_INPUTS); do \
 	  if [ ! -s $$file ]; then echo "handoff: missing input $$file"; missing=1; fi; \
