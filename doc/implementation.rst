@@ -261,19 +261,21 @@ each level protects its own gates:
 - In the top, global routing first puts a diode beside each partition input
   (872), beside each gate that a partition drives (164) and beside each gate
   that an input port of the top drives (120), since the SoC's wiring may join
-  a port on any layer too. Then every ``repair_antennas``
-  of the top's flow works to 85% of each ratio (``antenna_margin.tcl``). The
-  kit's deck, counting a diode only where the net reaches it at or below each
-  layer, had read up to 217 against 200 on nets that the router's checker had
-  passed.
+  a port on any layer too.
+- After the last repair of global routing, both levels put a diode beside
+  each gate behind an input pin and beside SRAM inputs on long nets
+  (``late_diodes.tcl``), so that no hold buffer stands between a pin and its
+  diode.
+- Every ``repair_antennas`` of both flows works to 85% of each ratio
+  (``flow/common/antenna_margin.tcl``). The kit's deck, counting a diode only
+  where the net reaches it at or below each layer, had read up to 217 against
+  200 on nets that the router's checker had passed, and 201.9 on one register
+  gate inside the partition in run 4.
 
 Sign-off's antenna check reads the router's model. ``make check-antenna-strict``
 runs the kit's antenna deck on the top's GDS, with each partition merged, and
-counts a diode only where the net reaches it at or below each layer.
-On run 3 of ``runs/signoff_make.rst`` it read six gates over 200, against ten
-before. Three of the four spine-edge gates are cleared. The fourth, in
-``u_part0``, sits behind a delay cell that hold repair put on the pin after the
-diode was placed, 21 um away from it. Five are inside SRAMs, four of the top's
-and one bank of ``u_part2``, most behind pins whose
-own Metal2 is already large (``tb/pending``). Diodes placed after hold repair
-and at such macro pins are the next step.
+counts a diode only where the net reaches it at or below each layer. It read
+ten gates over 200 before the diodes above, six in run 3 and two gate shapes
+of one register of the partition (``g_bank[3].u_accumulator/result_zero``,
+201.9) in run 4 of ``runs/signoff_make.rst``, before the partition's repair
+took the margin.
