@@ -53,7 +53,7 @@ define signoff_step
 	  printf '%-24s exit %s  %s\n' $(1) "$$(cat $(SIGNOFF_STATUS)/$(1).rc)" "$$(grep -h '^SIGNOFF\|^CHECK' $(SIGNOFF_STATUS)/$(1).log | tail -n 1)"
 endef
 
-.PHONY: signoff signoff-start signoff-partition signoff-top signoff-levels signoff-own signoff-summary
+.PHONY: signoff signoff-start signoff-partition signoff-top signoff-levels signoff-antenna signoff-own signoff-summary
 signoff: signoff-levels signoff-own signoff-summary
 
 signoff-start:
@@ -71,9 +71,19 @@ signoff-top: signoff-start gds-top signoff-partition
 
 signoff-levels: signoff-partition signoff-top
 
-# one after another, since the clock-tree check reads the flat timing session
-signoff-own: signoff-levels
-	@for check in $(OWN_CHECKS); do \
+# The strict antenna deck reads only the top's GDS and takes about as long as
+# the top's sign-off, so under make -j2 it runs beside that. The rest go one
+# after another, since the clock-tree check reads the flat timing session.
+SIGNOFF_OWN_AFTER = $(filter-out check-antenna-strict,$(OWN_CHECKS))
+
+signoff-antenna: signoff-start gds-top
+	@$(MAKE) --no-print-directory check-antenna-strict > $(SIGNOFF_STATUS)/check-antenna-strict.log 2>&1; \
+	  echo $$? > $(SIGNOFF_STATUS)/check-antenna-strict.rc; \
+	  printf '%-24s exit %s  %s\n' check-antenna-strict "$$(cat $(SIGNOFF_STATUS)/check-antenna-strict.rc)" \
+	    "$$(grep -h '^SIGNOFF\|^CHECK' $(SIGNOFF_STATUS)/check-antenna-strict.log | tail -n 1)"
+
+signoff-own: signoff-levels signoff-antenna
+	@for check in $(SIGNOFF_OWN_AFTER); do \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_STATUS)/$$check.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$$check.rc; \
 	  printf '%-24s exit %s  %s\n' $$check "$$(cat $(SIGNOFF_STATUS)/$$check.rc)" \
 	    "$$(grep -h '^SIGNOFF\|^CHECK' $(SIGNOFF_STATUS)/$$check.log | tail -n 1)"; \

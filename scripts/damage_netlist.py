@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Usage: damage_netlist.py NETLIST OUTPUT DAMAGE [PORT]
+"""Usage: damage_netlist.py NETLIST OUTPUT DAMAGE [PORT or CHAIN] [--block NETLIST]
 
 Writes a copy of NETLIST with one defect, for the self-tests of scan_shift.py
 and xprop_reset.py. DAMAGE is one of swap-scan-inputs, tie-scan-enable,
-cut-scan-input, bypass-lockup, cut-output PORT and drop-reset PORT."""
+cut-scan-input [CHAIN], bypass-lockup, cut-output PORT and drop-reset PORT."""
 
 import os
 import re
@@ -23,14 +23,23 @@ def pin_text(text, instance, pin):
 
 
 def main():
-    if len(sys.argv) < 4:
+    arguments = sys.argv[1:]
+    blocks = []
+    while "--block" in arguments:
+        at = arguments.index("--block")
+        blocks.append(arguments[at + 1])
+        del arguments[at:at + 2]
+    if len(arguments) < 3:
         sys.exit(__doc__)
-    source, target, damage = sys.argv[1:4]
-    port = sys.argv[4] if len(sys.argv) > 4 else None
-    netlist_sim.require_files([source])
+    source, target, damage = arguments[:3]
+    port = arguments[3] if len(arguments) > 3 else None
+    netlist_sim.require_files([source] + blocks)
     try:
         modules, text = netlist_sim.read_verilog(source)
         top = scan_shift.top_module(modules, source)
+        block_modules = {}
+        for block in blocks:
+            block_modules.update(netlist_sim.read_verilog(block)[0])
     except netlist_sim.NetlistError as error:
         netlist_sim.fail(str(error))
     library = netlist_sim.library_for([modules])
@@ -40,7 +49,9 @@ def main():
     extra_wires = []
 
     def flop_on_chain(chain, position):
-        tracer = scan_shift.Tracer(modules, library)
+        everything = dict(block_modules)
+        everything.update(modules)
+        tracer = scan_shift.Tracer(everything, netlist_sim.library_for([everything]))
         chains = tracer.trace(top)
         flops = [name for kind, name in chains[chain].elements if kind == "flop" and name in instances]
         if chains[chain].error or len(flops) <= position:
@@ -90,7 +101,7 @@ def main():
         edits.append((pin_text(text, chosen, "SCE"), "1'b0"))
         print("tied the scan enable of %s, chain %d, low" % (chosen.name, chain.index))
     elif damage == "cut-scan-input":
-        flop = flop_on_chain(1, 50)
+        flop = flop_on_chain(int(port) if port else 1, 50)
         edits.append((pin_text(text, flop, "SCD"), "damage_open"))
         extra_wires.append("damage_open")
         print("left the scan input of %s open" % flop.name)

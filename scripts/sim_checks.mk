@@ -45,6 +45,7 @@ selftest-scan:
 	python3 scripts/damage_netlist.py $(PART_NETLIST) $(SELFTEST)/unenabled.v tie-scan-enable
 	python3 scripts/damage_netlist.py $(PART_NETLIST) $(SELFTEST)/cut.v cut-scan-input
 	python3 scripts/damage_netlist.py $(TOP_NETLIST) $(SELFTEST)/no_lockup.v bypass-lockup
+	python3 scripts/damage_netlist.py $(TOP_NETLIST) $(SELFTEST)/top_cut.v cut-scan-input 8 --block $(PART_NETLIST)
 	$(call expect_failure,scan_swapped,python3 scripts/scan_shift.py $(SELFTEST)/swapped.v \
 	  --out $(SELFTEST)/scan_swapped --report $(SELFTEST)/scan_swapped.rpt,FAIL bpa_partition: [0-9]+ scan flops are on no chain)
 	$(call expect_failure,scan_unenabled,python3 scripts/scan_shift.py $(SELFTEST)/unenabled.v \
@@ -53,6 +54,8 @@ selftest-scan:
 	  --out $(SELFTEST)/scan_cut --report $(SELFTEST)/scan_cut.rpt,FAIL chain 1: .* reaches no scan input)
 	$(call expect_failure,scan_no_lockup,python3 scripts/scan_shift.py $(SELFTEST)/no_lockup.v --block $(PART_NETLIST) \
 	  --trace-only --out $(SELFTEST)/scan_no_lockup --report $(SELFTEST)/scan_no_lockup.rpt,FAIL chain [0-9]+: .* with no lockup latch)
+	$(call expect_failure,scan_top_cut,python3 scripts/scan_shift.py $(SELFTEST)/top_cut.v --block $(PART_NETLIST) \
+	  $(if $(CHAIN_ORDER),--order $(CHAIN_ORDER)) --out $(SELFTEST)/scan_top_cut --report $(SELFTEST)/scan_top_cut.rpt,FAIL chain 8: .* reaches no scan input)
 	$(call expect_failure,scan_missing,python3 scripts/scan_shift.py $(SELFTEST)/absent.v \
 	  --out $(SELFTEST)/scan_missing --report $(SELFTEST)/scan_missing.rpt,FAIL missing input file)
 	@echo "CHECK selftest-scan PASS"
