@@ -36,4 +36,16 @@ which no read reaches.
    chain 9: 1315 flops, 2 lockup latches
    SCAN PASS
 
-The broken-chain run (``make selftest-scan``) was not run on run 4's netlist.
+A copy of run 4's top netlist with one broken chain was shifted the same way
+(``damage_netlist.py ... cut-scan-input 8 --block``, now a case of ``make
+selftest-scan``). The scan input of ``u_rotator.item_s6[2]``, the 50th flop of
+chain 8, was left open. The check failed, as it must, in 1,030 s:
+
+.. code-block:: text
+
+   FAIL chain 8: u_rotator.out_bin[7]$_DFF_PN0_ reaches no scan input and no scan_out port
+   FAIL baeza_bpa: 1265 scan flops are on no chain, among them _26921_, part_done_q[2]$_DFF_PN0_, part_fail_q[0]$_DFF_PN0_
+   chain 9: 1315 flops, 200 bits compared, 0 mismatches, 0 unknown
+   SCAN FAIL
+
+The other nine chains still shifted without a mismatch.
