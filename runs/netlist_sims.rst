@@ -45,7 +45,7 @@ chain 8, was left open. The check failed, as it must, in 1,030 s:
 
    FAIL chain 8: u_rotator.out_bin[7]$_DFF_PN0_ reaches no scan input and no scan_out port
    FAIL baeza_bpa: 1265 scan flops are on no chain, among them _26921_, part_done_q[2]$_DFF_PN0_, part_fail_q[0]$_DFF_PN0_
-   chain 9: 1315 flops, 200 bits compared, 0 mismatches, 0 unknown
+   chain 9: 1315 flops, 1866 bits compared, 0 mismatches, 0 unknown
    SCAN FAIL
 
 The other nine chains still shifted without a mismatch.
