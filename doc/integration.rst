@@ -10,9 +10,13 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels under ``build/handoff/``,
 one folder a level, from the flow's results and sign-off's folders of the
-same run. ``MANIFEST.txt`` lists each file with its source and SHA-256, and
-gives each level's sign-off verdict. The target fails, and writes nothing,
-when any input is missing.
+same run. It first runs every flow stage whose inputs changed, and then a
+level's ``signoff run`` again unless that level's ``report.json`` lists the
+present GDS with the same SHA-256 (``scripts/signoff_current.py``), so the
+netlists, SPEF and SDC always come from a sign-off of the GDS beside them.
+``MANIFEST.txt`` lists each file with its source and SHA-256, and gives each
+level's sign-off verdict. The target fails, and writes nothing, when any
+input is missing.
 
 .. list-table::
    :header-rows: 1
