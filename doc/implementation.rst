@@ -266,16 +266,20 @@ each level protects its own gates:
   each gate behind an input pin and beside SRAM inputs on long nets
   (``late_diodes.tcl``), so that no hold buffer stands between a pin and its
   diode.
-- Every ``repair_antennas`` of both flows works to 85% of each ratio
-  (``flow/common/antenna_margin.tcl``). The kit's deck, counting a diode only
-  where the net reaches it at or below each layer, had read up to 217 against
-  200 on nets that the router's checker had passed, and 201.9 on one register
-  gate inside the partition in run 4.
+
+The router's checker reads the cumulative ratios a little lower than the
+kit's deck, which counts a diode only where the net reaches it at or below
+each layer. The deck had read up to 217 against 200 on nets that the router
+had passed. ``repair_antennas -ratio_margin`` does not close that gap in the
+installed OpenROAD. On the partition's database after the clock tree, routed
+globally, it found the same 57 nets and inserted the same 45 diodes at a
+margin of 0 and of 15 (``runs/closure_trials.rst``), so the flows no longer
+set it.
 
 Sign-off's antenna check reads the router's model. ``make check-antenna-strict``
 runs the kit's antenna deck on the top's GDS, with each partition merged, and
 counts a diode only where the net reaches it at or below each layer. It read
 ten gates over 200 before the diodes above, six in run 3 and two gate shapes
 of one register of the partition (``g_bank[3].u_accumulator/result_zero``,
-201.9) in run 4 of ``runs/signoff_make.rst``, before the partition's repair
-took the margin.
+201.9) in runs 4 and 5 of ``runs/signoff_make.rst``. That gate stands in
+``tb/pending``.

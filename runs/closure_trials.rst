@@ -145,3 +145,34 @@ Counts of the limits in ``mutants/proofs/*.cmd`` of each run:
 
 ``tb/pending`` keeps the row, as a fault of the command, with each survivor's
 cause.
+
+A second run at patience 15 on signoff 1.6d gave the same counts and the same
+seven survivors in 446 s.
+
+Antenna ratio margin
+--------------------
+
+Both flows had wrapped ``repair_antennas`` with ``-ratio_margin 15``, to repair
+to 85% of each ratio. Run 5's partition, the first with the wrapper in its own
+flow, found the same antenna violations at global route as run 4's without it
+(56, 31, 4, 1, then 0) and inserted the same 40 and 1 diodes. A direct trial
+on run 5's ``4_cts.odb`` of the partition, routed globally with the flow's
+layer adjustments at two threads, gave:
+
+.. code-block:: text
+
+   margin 0
+   [INFO GRT-0012] Found 57 antenna violations.
+   [INFO GRT-0302] Inserted 27 jumpers for 23 nets.
+   [INFO GRT-0012] Found 34 antenna violations.
+   [INFO GRT-0015] Inserted 45 diodes.
+   margin 15
+   [INFO GRT-0012] Found 57 antenna violations.
+   [INFO GRT-0302] Inserted 27 jumpers for 23 nets.
+   [INFO GRT-0012] Found 34 antenna violations.
+   [INFO GRT-0015] Inserted 45 diodes.
+
+The margin changes neither the nets found nor the diodes placed, so the
+wrapper was taken out of both flows. The top's improvement from run 3 to
+run 4 came from the late diodes alone. The partition gate that the strict
+deck reads at 201.9 needs a diode that the router's checker does not ask for.

@@ -1,5 +1,3 @@
-source $::env(PROJECT_ROOT)/flow/common/antenna_margin.tcl
-
 # The partition's abstract states no antenna areas, so the router's checker
 # cannot see the gates behind its inputs nor the driver of its outputs. A diode
 # goes beside each partition input and beside each gate that a partition drives.

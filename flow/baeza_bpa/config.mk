@@ -115,8 +115,6 @@ export TNS_END_PERCENT = 100
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# repair works to 85% of each antenna ratio (antenna_margin.tcl)
-export ANTENNA_RATIO_MARGIN = 15
 # diodes after the last repair, beside input gates and far-fed SRAM pins
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/late_diodes.tcl
 export LATE_DIODE_REACH = 5
@@ -124,7 +122,6 @@ export LATE_DIODE_MACRO_NET = 40
 
 # detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/antenna_margin.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # finishing

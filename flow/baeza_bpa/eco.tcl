@@ -83,7 +83,6 @@ foreach net [$block getNets] {
 utl::info FLW 963 "$rerouted nets routed anew"
 global_route -end_incremental
 
-source $::env(PRE_DETAIL_ROUTE_TCL)
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$arguments
 set iterations 1

@@ -31,7 +31,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash $(TOP_VIEWS) $(TOP_ROOT)/flow/co
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_ROOT)/flow/common/fastroute.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,keepout.tcl scan_stitch.tcl place_repair.tcl)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(addprefix $(TOP_FLOW_DIR)/,clock_trunk.tcl clock_balance.tcl)
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(TOP_FLOW_DIR)/antennas.tcl $(TOP_ROOT)/flow/common/antenna_margin.tcl \
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(TOP_FLOW_DIR)/antennas.tcl \
   $(TOP_ROOT)/flow/common/late_diodes.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.hash $(addprefix $(TOP_FLOW_DIR)/,eco.tcl outline.tcl)

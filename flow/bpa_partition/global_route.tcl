@@ -1,5 +1,3 @@
-source $::env(PROJECT_ROOT)/flow/common/antenna_margin.tcl
-
 # Metal2 and Metal3 carry the cells' pin access, so global route leaves them
 # the most room. The placer never sees these values.
 set_global_routing_layer_adjustment Metal2 0.65

@@ -1,17 +1,10 @@
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_DIR)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# repair works to 85% of each antenna ratio (flow/common/antenna_margin.tcl):
-# the kit's deck read 201.9 against 200 on a register gate that the router's
-# checker had passed
-export ANTENNA_RATIO_MARGIN = 15
 # diodes after the last repair, beside input gates and far-fed SRAM pins
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/late_diodes.tcl
 export LATE_DIODE_REACH = 5
 export LATE_DIODE_MACRO_NET = 150
-
-# detailed routing
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/antenna_margin.tcl
 
 # fill
 # Decap cells are left out, since they add Metal1 shapes next to routed wires.

@@ -19,8 +19,7 @@ PARTITION_SETTINGS = flow/common/common.mk flow/bpa_partition/config.mk flow/bpa
 PARTITION_PLACE_SCRIPTS = flow/common/tracks.tcl flow/common/fastroute.tcl \
   $(addprefix flow/bpa_partition/,scan_replace.tcl macros.tcl pins.tcl pdn.tcl scan_stitch.tcl place_repair.tcl)
 PARTITION_CTS_INPUTS = flow/bpa_partition/cts.mk flow/bpa_partition/post_cts.tcl flow/bpa_partition/clock_balance.tcl
-PARTITION_ROUTE_INPUTS = flow/bpa_partition/route.mk flow/bpa_partition/global_route.tcl flow/common/late_diodes.tcl \
-  flow/common/antenna_margin.tcl
+PARTITION_ROUTE_INPUTS = flow/bpa_partition/route.mk flow/bpa_partition/global_route.tcl flow/common/late_diodes.tcl
 
 .PHONY: synth-partition place-partition check-partition early-partition abstract-partition place-views-partition report-partition
 
