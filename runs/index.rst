@@ -90,6 +90,24 @@ standard cells and macros over the core.
      - 0
      - 0, main rules of the kit's deck
      - 55.44% and 77.00% with the partitions as macros
+   * - :doc:`signoff_make`, run 4
+     - both
+     - GDS, ``make signoff``
+     - +0.174 and +0.305 (sign-off)
+     - 0.000
+     - +0.104 and -0.0076 in shift (sign-off)
+     - 0
+     - 0, main rules of the kit's deck
+     - 55.68% and 75.67% with the partitions as macros
+   * - :doc:`signoff_make`, run 5, with the ECO stage
+     - both
+     - GDS, ``make signoff``
+     - +0.174 and -0.010 (sign-off)
+     - 0.000 and -0.010
+     - +0.104 and +0.081 (sign-off)
+     - 0
+     - 0 and 9 (main rules); 9,965 router markers at the top
+     - 55.68% and 75.69% with the partitions as macros
 
 Slack in the later rows is read with the built tree and extracted
 parasitics. The partition's figures are sign-off's (``signoff run``, every

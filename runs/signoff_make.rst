@@ -349,3 +349,97 @@ of it on run 4's routed database, in a scratch folder, moved 4 registers,
 inserted 93 repair buffers, 32 delay cells and 53 hold buffers, and routed
 with no violation and no antenna error. It has not been through finishing
 or sign-off: that run is the next one.
+
+Run 5, clean clone with the ECO stage
+-------------------------------------
+
+A clone of commit 1ea895f with an empty ``build/`` ran ``make -j2 signoff
+RECORD=1`` at eight flow threads from 15:19. A first start from commit
+3e42dff at 14:44 was stopped after 35 minutes, in the partition's routing, to
+take in the strict antenna deck's new place beside the top's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - End
+   * - partition flow to GDS and views
+     - done; the same figures as run 4 (36,933 placed cells, 55.68%)
+     - 16:30
+   * - ``signoff run`` of ``bpa_partition``
+     - SIGNOFF PASS, 29 checks; setup +0.174 ns, hold +0.104 ns
+     - 16:51
+   * - ``signoff run --release`` of ``bpa_partition``
+     - SIGNOFF PASS, 30 checks; mutants 26 of 30 and 15 of 20, lines 99.30%
+       and branches 98.44% on the main bench alone
+     - 17:18
+   * - top flow to the routed database
+     - done; tree stage 40 min, detailed route 0 violations
+     - 18:20
+   * - ECO stage
+     - 4 registers moved, 93 repair buffers, 32 delay cells, 53 hold
+       buffers, 22,375 nets routed anew, 0 violations, 0 antenna errors
+     - 18:44
+   * - ``signoff run`` of ``baeza_bpa``
+     - SIGNOFF FAIL on routing and drc; open electrical, slack, clocks, mutants
+     - 20:08
+   * - own checks
+     - check-antenna-strict FAIL (beside the top's run), check-scan and check-xprop PASS; the rest are in the next section
+     - after 20:30
+
+.. code-block:: text
+
+   SIGNOFF PASS bpa_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL baeza_bpa (not signed off): 24 passed; failed: routing, drc; open: mutants, slack, clocks, electrical
+   fail slew/func/slow_1p08V_125C: 6 pins over; worst wire10499/A 3.311 ns (at most 2.507), hold10291/X 3.11 ns
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_reg_port.access_addr[4]$_DFFE_PP_/Q 643.3 fF (at most 600)
+   fail setup/func/slow_1p08V_125C: -0.010328 ns (at least 0), u_reg_port.access_addr[4]$_DFFE_PP_/Q to u_reg_port.read_hold[3]$_SDFFCE_PN0P_/D
+   fail slew/func/typ_1p20V_25C: 226.08 ps (at most 150), u_mbist.read_data[70]$_DFF_P_/CLK; 2 of 2632 pins over
+   fail rules/Min_Area/Metal2: 9115 in .../routing/violations.txt
+   fail rule/M2.a: 6 of '5.17. M2.a: Min. Metal2 width: 0.2 um.' at (3038.45, 1173.65) in baeza_bpa ...
+   fail rule/M2.b: 3 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (835.77, 1376.15) in baeza_bpa ...
+   CHECK antenna_strict FAIL: 6 gate shapes break the antenna rules, worst cumulative metal ratio 720.1
+   CHECK scan PASS
+   CHECK xprop PASS
+
+The ECO cleared both misses that it was written for: the SRAM input slews
+and the 378 fF net of run 4 are gone, and so is the shift-mode hold miss
+between ``read_hold`` and ``reg_rdata``. Its register move was wrong. The
+four ``access_addr`` registers that the placer left at the south register
+pins drive only logic there (all four loads of ``access_addr[4]`` lie at
+y = 34 um), so moving them 1.37 mm north to their clock leaf turned a long
+clock wire into a long data wire: 643 fF at ``access_addr[4]/Q``, slews of
+3.3 ns behind it and a setup miss of 10 ps into ``read_hold[3]``. The cause
+lies in the tree, which hangs those sinks on a spine leaf because the own
+tree splits its sinks into columns by x alone. The fix is a tap of their own
+at the south pins when the tree is built, as ``reg_clk``'s groups have.
+
+Sign-off's router check, which passed on run 4, read 9,115 Min_Area markers
+on Metal2 and about 850 more on Metal3, Metal4 and in spacing, all in the
+spine, on the top that the ECO routed anew from its guides; the ECO's own
+``detailed_route`` had ended with none. The clock slew of 226 ps at
+``u_mbist.read_data[70]/CLK``, on a net that the ECO did not touch but
+routed anew, points the same way. An ECO that destroys only the wires of the
+nets that it changes, as the kit notes recommend, is the next attempt.
+
+The partition came out with run 4's figures. The wrapper that gave
+``repair_antennas`` a ratio margin changed nothing (``closure_trials.rst``),
+so the strict deck's partition gate at 201.9 was expected to stay.
+
+Run 5 also read, at the top: hold +0.0805 ns (shift +0.0832 ns at the fast
+corner, from -0.0076 ns in run 4), power 382.2 mW at the peak window, IR
+drop 0.816% (at most 1.0%), LVS pass, 24,002 placed cells at 75.69%. The
+strict deck read the partition's gate at 201.9 as in run 4, and four shapes
+of two top gates near x = 3077.9 um at 695.2 and 720.1, which the ECO's new
+routes made.
+
+This commit turns the ECO stage off (``TOP_ECO = 0``), so that ``make
+signoff`` builds the top of run 4 again, whose misses are fewer. That has
+not been run. ``runs/signoff.csv`` keeps run 4's figures for the same
+reason, and run 5's ``--record`` output was not taken in.
+
+``make handoff`` in the same clone after run 5 ran every stage rule (nothing
+to redo), found both sign-off reports made from the present GDS, and wrote
+26 views (``HANDOFF PASS: 26 views listed in build/handoff/MANIFEST.txt``),
+with the verdicts PASS for ``bpa_partition`` and FAIL for ``baeza_bpa``.

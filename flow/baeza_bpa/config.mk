@@ -125,7 +125,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # finishing
-# the ECO on the routed top, before fill and extraction
+# The ECO on the routed top, before fill and extraction, is off: in run 5 its
+# register move and its new routes of every net cost more than its repairs
+# gained (runs/signoff_make.rst).
+export TOP_ECO = 0
 export TOP_ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PARTITION_VIEWS)/6_final.gds

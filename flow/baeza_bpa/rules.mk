@@ -105,9 +105,14 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done $(TOP_STAMPS)/route.hash
 # ECO on the routed top: registers out of the margins, slew and capacitance
 # repair on the extracted wires, and hold margin on the shift-mode read data
 # paths. It reads the route stage's database and writes 5_route.odb anew.
+# With TOP_ECO = 0 the routed database passes through unchanged.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.hash
+ifeq ($(TOP_ECO),1)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	grep -q "FLW-0962" $(TOP_WORK)/logs/ihp-sg13g2/baeza_bpa/base/5_4_eco.log
+else
+	cp $(TOP_RESULTS)/5_route_noeco.odb $(TOP_RESULTS)/5_route.odb
+endif
 	touch $@
 
 # fill, extraction, the final netlist and the GDS with the partitions' merged in

@@ -10,50 +10,68 @@ of one hardened partition `bpa_partition` and 20 SRAMs.
 
 ![Routed top level](runs/baeza_bpa_route.png)
 
-The design is not signed off. Run 4 of `make -j2 signoff`, from a clean clone
-of commit 76de313 (`runs/signoff_make.rst`), gives SIGNOFF PASS on the
-partition, and `signoff run --release` on it passes too. The top's run is
-SIGNOFF FAIL: slew at 7 SRAM inputs and one net's capacitance, a shift-mode
-hold miss of 7.6 ps, and the clock slew of four registers that the placer
-left in the margins, with the mutants open (23 of 30, a proof limit of the
-command). The own checks pass but the flat clock skew (1.106 ns, the same four
-registers) and the strict antenna deck (2 shapes, worst ratio 201.9). An ECO
-stage on the routed top (`flow/baeza_bpa/eco.tcl`) addresses the first three
-and routed clean once, but has not been through sign-off. Every open item
-stands in `tb/pending` with its figure. Release 1.0 is not marked.
+The picture shows the routed top of run 4: the four partitions, the spine's
+cells between and around them, the TopMetal2 straps with the five supply taps
+of each rail on the north and south edges, and the clock trunk from the
+southwest corner.
+
+## Targets and results
+
+The figures come from the clean-clone runs of `make -j2 signoff` recorded in
+`runs/signoff_make.rst`: run 4 (commit 76de313) and run 5 (commit 1ea895f,
+the same flow with the top's ECO stage on). The partition gave the same
+figures in both. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns
+setup uncertainty, and hold at the fast corner with 50 ps, in every mode.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock 118 MHz, partition | 8.474 ns | +0.174 ns setup slack, sign-off, routed | runs 4 and 5 |
+| Core clock 118 MHz, top | 8.474 ns | +0.305 ns on the partition views (run 4); -0.010 ns after the ECO (run 5, open) | runs 4 and 5 |
+| Core clock, flat over both levels | 8.474 ns | +0.174 ns | run 4, `make check-flat-timing` |
+| Register clock 25 MHz, asynchronous | 40 ns | met in every mode; the crossings pass sign-off's crossings check | runs 4 and 5 |
+| Scan shift 20 MHz | 50 ns | +22.5 ns setup; hold +0.083 ns (run 5); -0.0076 ns in run 4 (open) | runs 4 and 5 |
+| Hold, every mode, fast corner | 0 ns with 50 ps uncertainty | partition +0.104 ns; top +0.081 ns (run 5); flat +0.075 ns (run 4) | runs 4 and 5 |
+| Chirp input, magnitude output, register port budgets | 3.4 ns, 4.2 ns, 45% of 40 ns | met; sign-off's constrained and sdc checks pass at both levels | runs 4 and 5 |
+| Partition utilization at the start | 52% | 52.33% at placement, 55.68% routed; outline 2,212 by 1,108 um (goal at most 2,460,000 um2: 2,451,803) | run 5 |
+| Top outline | 3:2 rectangle, at most 13,950,000 um2 | 4,573.92 by 3,046.68 um (1.501:1), 13,935,271 um2 | run 5 |
+| Channels between partitions | at most 30 um | 29.59 um north and south | `make check-final-floorplan`, run 4 |
+| Clock insertion, every flop and SRAM clock pin | at most 5.1 ns | 3.814 ns flat, the latest sink, at the slow corner | run 4, `make check-clock-tree` |
+| Clock skew, every flop and SRAM clock pin | at most 0.7 ns | 1.106 ns flat (open), from four registers at the south pins; partition spread 0.156 ns from its pin (budget 0.25 ns) | run 4 |
+| Clock trunks | twice the minimum width | met on every trunk segment | `make check-trunk`, run 4 |
+| Static IR drop at 1.25 times the peak workload's power | 2% per rail flat; shares 1.0% top, 0.6% partition | flat 1.311% VDD, 1.071% VSS; top 0.817%; partition 0.0293% | run 4 (flat), run 5 (levels) |
+| Supply current density, every strap and via | under 60% of the LEF's DC limit | worst 57.5% (a top Metal1 rail, flat); partition Metal1 14.6%, top 31.6% | run 4, `make check-flat-ir`, `make check-current-density` |
+| Sustained update rate | at least 80% of 4 x LANES a cycle | 97.0% (704 cycles a chirp, LANES = 3) | bench run `test=workload`, run 5 |
+| Cells | about 81,000 and 20 SRAMs | 120,626 logic cells over all levels, 171,501 placed, 20 SRAMs | run 4 |
+| Mutants, partition | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20; 26 and 15 on the main bench alone at `--release` | run 5 |
+| Mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 14 of 20 (open, a proof limit of the command) | run 5 |
+| Line and branch coverage | 90% | partition 99.65% and 99.61%; top 99.67% and 99.10% | run 5 |
+| DRC, kit's main rules | no marker | partition 0; top 0 in run 4, 9 in run 5 after the ECO (open) | runs 4 and 5 |
+| LVS | pass | pass at both levels | runs 4 and 5 |
+| Strict antenna deck, top with partitions merged | ratio 200 | 2 gate shapes at 201.9 (run 4, open); 6 at up to 720.1 after the ECO (run 5) | `make check-antenna-strict` |
+| Power at the peak workload window | not a target | partition 84.1 mW, top 382.2 mW | run 5 |
+
+## Status
+
+The design is not signed off. `bpa_partition` is: SIGNOFF PASS in both
+runs, and `signoff run --release` passes (30 checks, run 5). `baeza_bpa` is
+SIGNOFF FAIL in both runs. In run 4 it misses on electrical (7 SRAM input
+slews, one net's capacitance), a shift-mode hold of 7.6 ps and the clock
+slew of four registers at the south register pins, with the mutants open.
+The ECO stage of run 5 cleared the first two but its register move and its
+new routes of every net brought a setup miss of 10 ps, new slew and
+capacitance misses, 9,965 router markers and 9 DRC markers, so it is off
+in this commit (`TOP_ECO = 0` in `flow/baeza_bpa/config.mk`) and the top's
+flow is again that of run 4. No run has been made of this commit. The own
+checks pass but the flat clock skew and the strict antenna deck. Release 1.0
+is not marked: the release's own clean run and `signoff run --release` on
+the top have not been made, and the top is not signed off.
 
 ## RTL freeze
 
 The RTL is frozen at commit a43855f, the last that changed `rtl/`. A later
 RTL change needs a reason from a report, a review or a failing test, written
-in its commit message. Coverage of the RTL by the testbench (99.7% of lines
-and 99.1% of branches on the top) is judged in CI by `signoff run --only
-lock,design,bench,coverage,mutants` on both levels.
-
-## Targets and results
-
-The table gives run 3's figures (commit 8ed300f) where no later run is named. Run 4's figures are in `runs/signoff_make.rst`, `runs/power_integrity.rst` and `runs/netlist_sims.rst`: partition setup +0.174 ns and hold +0.104 ns, top setup +0.305 ns, flat fast hold +0.075 ns, flat IR 1.311% VDD and 1.071% VSS with the worst Metal1 at 57.5%, top power 382.4 mW at the peak window.
-
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Core clock, partition, slow corner with OCV | 8.474 ns | +0.296 ns setup slack, routed, sign-off | `runs/signoff_make.rst` | 8ed300f |
-| Hold, partition, every corner | 0 ns | +0.007 ns at the fast corner, sign-off | `runs/signoff_make.rst` | 8ed300f |
-| Core clock, top, slow corner with OCV | 8.474 ns | +0.825 ns setup slack, routed, sign-off on the partition's views; +0.296 ns flat | `runs/signoff_make.rst` | 8ed300f |
-| Hold, top, every mode | 0 ns | +0.071 ns sign-off; +0.011 ns flat at the fast corner | `runs/signoff_make.rst` | 8ed300f |
-| Partition clock insertion and spread | 2.4 ns, 0.25 ns | 1.614 ns from the pin, 0.187 ns, flat | `runs/signoff_make.rst` | 8ed300f |
-| Top clock skew, `clk` and `reg_clk` | at most 0.7 ns | 0.625 ns and 0.438 ns, flat over every sink | `runs/signoff_make.rst` | 8ed300f |
-| Clock insertion, whole chip | at most 5.1 ns | 3.32 ns, flat | `runs/signoff_make.rst` | 8ed300f |
-| Trunk width | twice the minimum | met on every trunk segment | `make check-trunk` | 8ed300f |
-| Sustained update rate | at least 80% of 4 x LANES a cycle | 97.0% (704 cycles a chirp, LANES = 3) | bench run `test=workload` | d379db1 |
-| Channels between partitions | at most 30 um | 29.79 um | `runs/top_place.rst` | 3293bc0 |
-| Cells, four partitions and top | about 81,000 planned | 95,886 at synthesis | `runs/first_synthesis.rst` | fced884 |
-| Mutants caught, partition | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `signoff run --only mutants` | 5361093 |
-| Mutants caught, top | 26 of 30 and 14 of 20 | 23 of 30 and 14 of 20 (open) | `tb/pending` | 5361093 |
-| Line and branch coverage, top | 90% | 99.7% and 99.1% | `signoff run --only coverage` | a43855f |
-| Static IR drop, partition | 0.6% | 0.0255% VDD, 0.026% VSS, supply over every TopMetal1 pin | `runs/signoff_make.rst` | 8ed300f |
-| Static IR drop, top, and current density | 1.0%, 60% of the DC limit | 0.776% VDD, 0.453% VSS; worst strap 44.2%, worst via 25.5% | `runs/signoff_make.rst` | 8ed300f |
-| Static IR drop and current density, both levels flat | 1.6%, 60% of the DC limit | 1.221% VDD, 0.922% VSS; one top Metal1 rail at 95.2% (open) | `runs/signoff_make.rst` | 8ed300f |
-| DRC, kit's main rules, both levels | no marker | 0 and 0 | `runs/signoff_make.rst` | 8ed300f |
+in its commit message. Coverage of the RTL by the testbench is judged in CI by
+`signoff run --only lock,design,bench,coverage,mutants` on both levels.
 
 ## Layout
 
@@ -63,7 +81,7 @@ The table gives run 3's figures (commit 8ed300f) where no later run is named. Ru
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `model/` | the bit-exact Python reference model and the cycle estimate |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
-| `flow/` | OpenROAD-flow-scripts configurations and hook scripts of both levels |
+| `flow/` | OpenROAD-flow-scripts configurations and hook scripts of both levels, and the top's ECO stage |
 | `designs/`, `signoff/` | sign-off descriptions, configurations and the specification's limits |
 | `scripts/` | floorplan checks, the own sign-off checks (scan shift, memory BIST, four-state reset, flat timing, clock tree, final floorplan, trunk, current density, flat IR, strict antenna rules) with their self-tests, the hand-off collection, and the sine table generator |
 | `doc/` | specification, interface, implementation plan, integration notes, design review |
@@ -99,22 +117,30 @@ content of its inputs changes.
 | Target | Result |
 |---|---|
 | `make gds-partition` | the partition routed, with its GDS, netlist and parasitics |
-| `make abstract-partition` | the partition's LEF and one Liberty view per corner, from the routed database |
-| `make gds-top` | the top routed with the partitions' views, its GDS with theirs merged, and its own views |
-| `make -j2 signoff` | both levels to GDS, `signoff run` on each level in `func`, `shift` and `mbist` (the partition's beside the top's flow), then the own checks; `RECORD=1` renews `runs/signoff.csv`. From an empty `build/` the levels take about two hours, DRC included, and the own checks about 45 minutes more |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/`, listed in its `MANIFEST.txt` (see `doc/integration.rst`) |
+| `make abstract-partition` | the partition's LEF and one Liberty view per corner, each in its own session, from the routed database |
+| `make gds-top` | the top routed with the partitions' views, the ECO stage on the routed top, its GDS with the partitions merged, and its own views |
+| `make -j2 signoff` | both levels to GDS, `signoff run` on each level in `func`, `shift` and `mbist` (the partition's beside the top's flow), the strict antenna deck beside the top's run, then the other own checks; `RECORD=1` renews `runs/signoff.csv`. From an empty `build/` run 5 took about five and a half hours, the top's sign-off 80 minutes of it |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/`, listed in its `MANIFEST.txt`, after the stages and sign-off runs that they need (see `doc/integration.rst`) |
 | `make check-bist` | memory BIST on the final netlists of both levels, and a run with a stuck SRAM bit that must raise `bist_fail` |
-| `make selftest-scan selftest-xprop selftest-bist phys-selftests selftest-antenna-strict` | each own check run on a damaged input, passing only when the check fails |
+| `make selftest-scan selftest-xprop selftest-bist phys-selftests selftest-antenna-strict selftest-handoff` | each own check run on a damaged input, passing only when the check fails |
 
 ## Open items
 
 Open items stand in `tb/pending` with their figures. Rows keyed by a make
-target (for example `check-flat-ir`) are misses of the project's own checks,
-and the row `drc-extra-rules` is the kit's extra DRC rules, which sign-off
-leaves out here.
+target (for example `check-clock-tree`) are misses of the project's own
+checks, and the row `drc-extra-rules` is the kit's extra DRC rules, which
+sign-off leaves out here. The main ones, with the next step for each:
+
+| Item | Figure | Next step |
+|---|---|---|
+| Top clock slew and flat skew | 967 ps against 150 ps on 4 pins; skew 1.106 ns against 0.7 ns | a clock tap of their own for the registers at the south register pins, when the tree is built |
+| Top electrical and shift hold | 7 SRAM input slews (0.631 ns against 0.595), 378 fF against 300; -0.0076 ns | an ECO that rewires only the nets that it changes |
+| Strict antenna deck | one partition register gate at 201.9 against 200 (router's own figure 199.48) | a diode beside gates on nets over 600 um |
+| Top mutants | 23 of 30 | a fault of the command's proof limit (`tool:` row) |
+| Kit's extra DRC rules on the top | not run to the end | a run of several hours of `--only drc` with them on |
 
 Sign-off judges DRC by the kit's main rules only (`extra_rules = false` in
 both configurations), as a release of over 10,000 cells does. The extra rules
 passed on the partition's GDS of commit 8ed300f, in a run of `--only drc`
-with them turned on, and have not run to their end on the top. The kit's density rules are not run, and the flow
-draws no metal fill.
+with them turned on, and have not run to their end on the top. The kit's
+density rules are not run, and the flow draws no metal fill.
