@@ -385,8 +385,8 @@ take in the strict antenna deck's new place beside the top's sign-off.
      - SIGNOFF FAIL on routing and drc; open electrical, slack, clocks, mutants
      - 20:08
    * - own checks
-     - check-antenna-strict FAIL (beside the top's run), check-scan and check-xprop PASS; the rest are in the next section
-     - after 20:30
+     - check-scan, check-xprop, check-final-floorplan, check-trunk, check-current-density and check-flat-ir PASS; check-flat-timing, check-clock-tree and check-antenna-strict FAIL
+     - 20:45
 
 .. code-block:: text
 
@@ -402,6 +402,10 @@ take in the strict antenna deck's new place beside the top's sign-off.
    CHECK antenna_strict FAIL: 6 gate shapes break the antenna rules, worst cumulative metal ratio 720.1
    CHECK scan PASS
    CHECK xprop PASS
+   FAIL setup slack at slow_1p08V_125C is -0.010 ns at u_reg_port.read_hold[3]$_SDFFCE_PN0P_/D (1 endpoints, TNS -0.010 ns)
+   FAIL clk skew is 0.772 ns, above 0.7 ns, between u_part3/.../stored[38]$_DFF_P_/CLK and u_reg_port.access_addr[7]$_DFFE_PP_/CLK
+   VDD worst drop 15.71 mV, 1.310% of 1.2 V, at (331.92, 1421.28) on Metal1 in top
+   CHECK flat_ir PASS
 
 The ECO cleared both misses that it was written for: the SRAM input slews
 and the 378 fF net of run 4 are gone, and so is the shift-mode hold miss
@@ -427,7 +431,9 @@ The partition came out with run 4's figures. The wrapper that gave
 ``repair_antennas`` a ratio margin changed nothing (``closure_trials.rst``),
 so the strict deck's partition gate at 201.9 was expected to stay.
 
-Run 5 also read, at the top: hold +0.0805 ns (shift +0.0832 ns at the fast
+The flat timing miss is the same path as sign-off's setup miss. The flat
+clock skew fell from 1.106 ns to 0.772 ns with the registers moved, still over
+0.7 ns. Run 5 also read, at the top: hold +0.0805 ns (shift +0.0832 ns at the fast
 corner, from -0.0076 ns in run 4), power 382.2 mW at the peak window, IR
 drop 0.816% (at most 1.0%), LVS pass, 24,002 placed cells at 75.69%. The
 strict deck read the partition's gate at 201.9 as in run 4, and four shapes
