@@ -10,10 +10,11 @@ STAMPS = $(BUILD)/stamps
 all: place-partition
 
 # A stage runs again when the hash of its inputs changes, never for a date
-# alone. Each hash file is rewritten only when its content differs.
+# alone. Each hash file is rewritten only when its content differs. Paths
+# count from the checkout, so that a checkout elsewhere reuses the build.
 define input_hash
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo "$(3)"; } > $(1).new
+	@{ sha256sum $(2); echo "$(3)"; } | sed 's|  $(CURDIR)/|  |' > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 

@@ -176,3 +176,49 @@ The margin changes neither the nets found nor the diodes placed, so the
 wrapper was taken out of both flows. The top's improvement from run 3 to
 run 4 came from the late diodes alone. The partition gate that the strict
 deck reads at 201.9 needs a diode that the router's checker does not ask for.
+
+ECO without the register move
+-----------------------------
+
+Run 5's ECO moved four registers and routed every net anew, which cost more
+than it gained (:doc:`signoff_make`). A second form of ``flow/baeza_bpa/eco.tcl``
+moved nothing: a design repair with 20% margins, the delay cells ahead of the
+read data registers and a hold repair, with every unchanged cell locked while
+the legalizer placed the new ones, and new wires only for the nets at new,
+resized or moved cells. It ran in a scratch build on run 5's
+``5_route_noeco.odb`` at four threads:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 37 slew violations.
+   [INFO RSZ-0036] Found 3 capacitance violations.
+   [INFO RSZ-0038] Inserted 89 buffers in 61 nets.
+   [INFO FLW-0961] 32 delay cells ahead of the read data registers
+   [INFO RSZ-0032] Inserted 55 hold buffers.
+   [INFO FLW-0963] 148 nets at new, resized or moved cells routed anew
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(108.8, 1351.195) end=(108.96, 1351.98), layer Metal2 on net net10226
+   ... 14 nets, at SRAM pins (x 108 to 400 um) and the south partitions' north pins (y 1149.96 um)
+
+The router stops when it reads back some of its own wires at off-grid pins.
+Each of the 14 nets had a path that starts with an extended point at such a
+pin, so the second attempt also took the wires off every net with such a
+point:
+
+.. code-block:: text
+
+   [INFO FLW-0965] 1515 nets with extended points at pins
+   [INFO FLW-0963] 1606 nets routed anew, 10 of them clock nets
+   [INFO DRT-0199]   Number of violations = 164812.
+   Min Area             0  48538   4633    628      2      0      (Metal1 to TopMetal1)
+   Metal Spacing       87   6824    758    348     11      7
+   [INFO DRT-0199]   Number of violations = 158652.
+   [INFO DRT-0199]   Number of violations = 157987.
+
+Most markers are minimum-area ones on Metal2, which points to the kept wires
+being read back without their patches; that was not traced further. Three
+iterations took the count down by 4% only, so the run was stopped. Both
+attempts show that this router version cannot patch a routed top in place.
+The ECO stage stays off (``TOP_ECO = 0``), and its repairs moved into the flow
+ahead of detailed routing: the read data delay cells into the tree step
+(``clock_balance.tcl``) and the design repair after the late diodes into
+``flow/common/late_diodes.tcl`` (``LATE_REPAIR_DESIGN``).

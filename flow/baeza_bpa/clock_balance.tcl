@@ -139,6 +139,23 @@ detailed_placement
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist" *] -filter "name =~ A*CLK"]
 set_clock_uncertainty -hold [expr {0.05 + $::env(TOP_SRAM_HOLD_MARGIN)}] $sram_clocks
 
+# In shift mode clk and reg_clk run in phase, so the read data paths from
+# the clk registers u_reg_port.read_hold into the reg_clk registers
+# u_reg_port.reg_rdata are timed there, against a skew that the functional
+# constraints, which keep the two clocks apart, never show the repair (run 4
+# read -0.0076 ns of shift hold at the fast corner). A delay cell ahead of
+# each read data register's D pin gives them hold margin. In functional mode
+# the path is a crossing bounded by set_max_delay 8.0, which the cell's delay
+# does not approach.
+set index 0
+foreach pin [get_pins -of_objects [get_cells u_reg_port.reg_rdata*] -filter "name == D"] {
+  insert_buffer -buffer_cell $::env(TOP_READ_DELAY_CELL) -load_pins $pin \
+    -buffer_name read_delay_$index -net_name read_delay_net_$index
+  incr index
+}
+if {$index != 32} { utl::error FLW 946 "$index read data registers, not 32" }
+utl::info FLW 947 "$index delay cells ahead of the read data registers"
+
 # setup and hold repair, both corners loaded
 estimate_parasitics -placement
 repair_timing_helper

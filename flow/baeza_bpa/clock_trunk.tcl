@@ -118,12 +118,96 @@ foreach node $nodes {
   lassign $node net x half
   lappend taps [list $net [expr {$x - $half}] [expr {$x + $half}]]
 }
+
+# Own sinks that the placer left outside the spine (port registers beside
+# pins in the margins and the channel) would hang on a column tap up to
+# 1.3 mm away. Those within 300 um of a group's first member form one group,
+# and each group gets a chain of its own from the own root, through the
+# corridor (the central channel or a side margin) that gives the shortest
+# path without crossing a partition, ending in a tap beside the group.
+set spine_sinks {}
+set outer_groups {}
+foreach iterm $own_sinks {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::top_dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::top_dbu}]
+  if {$y >= $::top_spine_south && $y <= $::top_spine_north} {
+    lappend spine_sinks $iterm
+    continue
+  }
+  set found -1
+  for {set index 0} {$index < [llength $outer_groups]} {incr index} {
+    lassign [lindex $outer_groups $index] first_x first_y
+    if {abs($x - $first_x) + abs($y - $first_y) <= 300.0} {
+      set found $index
+      break
+    }
+  }
+  if {$found < 0} {
+    lappend outer_groups [list $x $y [list $iterm]]
+  } else {
+    set group [lindex $outer_groups $found]
+    lset outer_groups $found 2 [concat [lindex $group 2] [list $iterm]]
+  }
+}
+set own_sinks $spine_sinks
+set outer_west [expr {$::top_west / 2.0}]
+set outer_east [expr {$::top_width - $::top_west / 2.0}]
+set outer_channel [expr {($::top_channel_west + $::top_channel_east) / 2.0}]
+set outer_south [expr {$::top_south / 2.0}]
+set north_row_top [expr {$::top_spine_north + $::top_partition_height}]
+set outer_north [expr {($north_row_top + $::top_height) / 2.0}]
+set outer_index 0
+foreach group $outer_groups {
+  set sinks [lindex $group 2]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $::top_dbu}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $::top_dbu}]
+  }
+  set sink_x [expr {$sum_x / [llength $sinks]}]
+  set sink_y [expr {$sum_y / [llength $sinks]}]
+  # the horizontal leg runs in the south or north margin, or at the group's
+  # own height when the corridor is the margin column that holds the group
+  set edge_y [expr {$sink_y < $::top_spine_south ? $outer_south : $outer_north}]
+  set best {}
+  foreach corridor [list $outer_channel $outer_west $outer_east] {
+    set leg_y $edge_y
+    if {($corridor == $outer_west && $sink_x < $::top_west) ||
+        ($corridor == $outer_east && $sink_x > $::top_width - $::top_west) ||
+        ($corridor == $outer_channel && $sink_x >= $::top_channel_west && $sink_x <= $::top_channel_east) ||
+        $sink_y < $::top_south || $sink_y > $north_row_top} {
+      set leg_y $sink_y
+    }
+    set corners [list [list $centre_x $own_y] [list $corridor $own_y] [list $corridor $leg_y] \
+                      [list $sink_x $leg_y] [list $sink_x $sink_y]]
+    set length 0.0
+    set kept [list [lindex $corners 0]]
+    foreach corner [lrange $corners 1 end] {
+      lassign [lindex $kept end] x0 y0
+      lassign $corner x1 y1
+      set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$step < 1.0} continue
+      set length [expr {$length + $step}]
+      lappend kept $corner
+    }
+    if {![llength $best] || $length < [lindex $best 0]} { set best [list $length $kept] }
+  }
+  set tap [chain $own_root clk_outer_[incr outer_index] [path [lindex $best 1]]]
+  foreach iterm $sinks { $iterm connect $tap }
+  lappend taps [list $tap outer outer]
+  utl::info FLW 924 [format "own sinks outside the spine: %d at (%.1f, %.1f) um on a chain of %.0f um" \
+    [llength $sinks] $sink_x $sink_y [lindex $best 0]]
+}
+
 foreach iterm $own_sinks {
   set box [[$iterm getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::top_dbu}]
   foreach tap $taps {
     lassign $tap net low high
-    if {$x >= $low && $x < $high} {
+    if {$low ne "outer" && $x >= $low && $x < $high} {
       $iterm connect $net
       break
     }

@@ -110,6 +110,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # sign-off's extraction read 0.25 ns less setup slack than the flow's
 export SETUP_SLACK_MARGIN = 0.25
 export TOP_SRAM_HOLD_MARGIN = 0.4
+# delay cell ahead of each read data register, for shift-mode hold
+export TOP_READ_DELAY_CELL = sg13g2_dlygate4sd1_1
 export TNS_END_PERCENT = 100
 
 # global routing
@@ -119,6 +121,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/late_diodes.tcl
 export LATE_DIODE_REACH = 5
 export LATE_DIODE_MACRO_NET = 40
+# a design repair after the diodes and global route's hold buffers
+export LATE_REPAIR_DESIGN = 1
+export LATE_REPAIR_MARGIN = 20
 
 # detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
@@ -127,8 +132,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # finishing
 # The ECO on the routed top, before fill and extraction, is off: in run 5 its
 # register move and its new routes of every net cost more than its repairs
-# gained (runs/signoff_make.rst).
+# gained (runs/signoff_make.rst), and a form without the move met 165,000
+# router markers on the wires that it kept (runs/closure_trials.rst). Its
+# repairs now run ahead of detailed routing.
 export TOP_ECO = 0
-export TOP_ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PARTITION_VIEWS)/6_final.gds

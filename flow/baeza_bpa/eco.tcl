@@ -20,29 +20,12 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Core-clock registers that the placer left in the margins hang on a spine
-# leaf of the own tree through up to 1.3 mm of wire (1.1 ns of clock slew).
-# Each moves beside its leaf buffer, and the legalizer finds it a site.
-set south [expr {int($::top_spine_south * $dbu)}]
-set north [expr {int($::top_spine_north * $dbu)}]
-set moved {}
+# Every instance as routed, so that only new and resized cells move and
+# only the nets at their pins are routed anew.
+set before {}
 foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  set net [$clock_pin getNet]
-  if {![string match clknet_*clk_own* [$net getName]]} continue
-  lassign [$inst getLocation] x y
-  if {$y >= $south && $y <= $north} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] driver_x driver_y
-    }
-  }
-  $inst setLocation $driver_x [expr {$driver_y + int(8 * $dbu)}]
-  $inst setPlacementStatus PLACED
-  lappend moved $inst
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
-utl::info FLW 960 "[llength $moved] core-clock registers moved from the margins to their leaf buffers"
 
 # The hold buffers that global route's repair put after the design repair
 # drive long nets alone (one 1.5 mm net at 378 fF against 300 fF), and
@@ -52,51 +35,112 @@ utl::info FLW 960 "[llength $moved] core-clock registers moved from the margins 
 estimate_parasitics -placement
 repair_design -cap_margin 20 -slew_margin 20
 
-# In shift mode clk and reg_clk run in phase, so the read data paths from
-# the clk registers into the reg_clk registers are timed there, against a
-# skew that the functional constraints, which keep the two clocks apart,
-# never show the repair. A delay cell ahead of each read data register's D
-# pin gives them hold margin. In functional mode the path is a crossing
-# bounded by set_max_delay, which the cell's delay does not approach.
-set index 0
-foreach pin [get_pins -of_objects [get_cells u_reg_port.reg_rdata*] -filter "name == D"] {
-  insert_buffer -buffer_cell $::env(TOP_ECO_DELAY_CELL) -load_pins $pin \
-    -buffer_name eco_read_delay_$index -net_name eco_read_delay_net_$index
-  incr index
-}
-utl::info FLW 961 "$index delay cells ahead of the read data registers"
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05
 
+# Unchanged cells are locked while the legalizer finds sites for the new and
+# resized ones, and get their own status back after it.
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
 detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 2]
+}
 check_placement -verbose
 
-# The router cannot read back its own wires at off-grid pins (DRT-1010, a
-# non-orthogonal piece at a macro or port pin), so every signal net is routed
-# anew from its guide.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+# The nets at the pins of every new, resized or moved cell lose their wires,
+# and global route gives them guides anew.
+proc eco_touched_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_before $name]} {
+      lassign [dict get $::eco_before $name] location master
+      if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
 }
-utl::info FLW 963 "$rerouted nets routed anew"
+# The router cannot read back some of its own wires at off-grid SRAM and
+# partition pins (DRT-1010, a non-orthogonal piece). Each net that it stopped
+# on in a trial had a path that starts with an extended point at such a pin,
+# so every net with such a point is routed anew too.
+proc eco_extended_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op == $::odb::dbWireDecoder_POINT_EXT} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+set ::eco_before $before
+set rerouted 0
+set clock_nets 0
+set extended [eco_extended_nets]
+utl::info FLW 965 "[llength $extended] nets with extended points at pins"
+foreach net [concat [eco_touched_nets] $extended] {
+  if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 963 "$rerouted nets routed anew, $clock_nets of them clock nets"
 global_route -end_incremental
 
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$arguments
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch. That net loses its wires too, and the router
+# runs again.
+proc eco_route {arguments} {
+  for {set attempt 0} {$attempt < 10} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} { return }
+    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name]} {
+      utl::error FLW 966 "detailed route stopped: $message"
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+      utl::error FLW 967 "detailed route stopped at $inst_name/$pin_name, which has no net"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    utl::warn FLW 968 "DRT-1231 at $inst_name/$pin_name: net [$net getName] routed anew"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  utl::error FLW 969 "detailed route stopped ten times on pins without access points"
+}
+eco_route $arguments
 set iterations 1
 if {[repair_antennas]} {
-  detailed_route {*}$arguments
+  eco_route $arguments
 }
 while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
-  detailed_route {*}$arguments
+  eco_route $arguments
   incr iterations
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
-  utl::error FLW 964 "the ECO left unrouted nets"
+  utl::error FLW 960 "the ECO left unrouted nets"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

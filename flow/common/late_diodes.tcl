@@ -87,6 +87,58 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 971 "late antenna diodes beside $pins SRAM inputs on nets over $::env(LATE_DIODE_MACRO_NET) um"
 
+# Standard-cell inputs on long nets, when LATE_DIODE_LONG_NET is set: the
+# strict deck's cumulative ratio on a scan input at the end of a 696 um net
+# read 201.9 against 200, where the router's checker read 199.48, so the
+# router's own repair never saw it.
+set long 0
+if {[info exists ::env(LATE_DIODE_LONG_NET)] && $::env(LATE_DIODE_LONG_NET) > 0} {
+  set long_net [expr {$::env(LATE_DIODE_LONG_NET) * $dbu}]
+  set long_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      set place [$other getBBox]
+      lappend xs [expr {([$place xMin] + [$place xMax]) / 2}]
+      lappend ys [expr {([$place yMin] + [$place yMax]) / 2}]
+    }
+    foreach term [$net getBTerms] {
+      set place [$term getBBox]
+      lappend xs [$place xMin]
+      lappend ys [$place yMin]
+    }
+    if {[llength $xs] < 2} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] < $long_net} continue
+    incr long_nets
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [$inst getMaster] eq $::late_diode} continue
+      lassign [$inst getLocation] x y
+      if {[late_has_diode $net $x $y]} continue
+      late_add_diode $net late_long_antenna_[incr long] $x $y
+    }
+  }
+  utl::info FLW 972 "late antenna diodes beside $long gates on $long_nets nets over $::env(LATE_DIODE_LONG_NET) um"
+} else {
+  utl::info FLW 972 "no late antenna diodes on long nets (LATE_DIODE_LONG_NET unset)"
+}
+
+# The hold buffers that global route's repair put after its design repair
+# can drive long nets alone (run 4: one 1.5 mm net at 378 fF against 300 fF),
+# and the diodes above load the SRAM inputs (run 4: 0.631 ns of slew against
+# 0.5952 at A_BIST_DIN). When LATE_REPAIR_DESIGN is set, a design repair on
+# the global routes, with margins, comes after them.
+if {[info exists ::env(LATE_REPAIR_DESIGN)] && $::env(LATE_REPAIR_DESIGN)} {
+  detailed_placement
+  estimate_parasitics -global_routing
+  repair_design -cap_margin $::env(LATE_REPAIR_MARGIN) -slew_margin $::env(LATE_REPAIR_MARGIN)
+  utl::info FLW 973 "design repair after the late diodes, margins $::env(LATE_REPAIR_MARGIN)%"
+}
+
 detailed_placement
 check_placement -verbose
 global_connect
