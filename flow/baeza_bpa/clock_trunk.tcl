@@ -158,6 +158,7 @@ set outer_south [expr {$::top_south / 2.0}]
 set north_row_top [expr {$::top_spine_north + $::top_partition_height}]
 set outer_north [expr {($north_row_top + $::top_height) / 2.0}]
 set outer_index 0
+set outer_nets {}
 foreach group $outer_groups {
   set sinks [lindex $group 2]
   set sum_x 0.0
@@ -195,7 +196,9 @@ foreach group $outer_groups {
     }
     if {![llength $best] || $length < [lindex $best 0]} { set best [list $length $kept] }
   }
+  set first [llength $::trunk_nets]
   set tap [chain $own_root clk_outer_[incr outer_index] [path [lindex $best 1]]]
+  lappend outer_nets {*}[lrange $::trunk_nets $first end]
   foreach iterm $sinks { $iterm connect $tap }
   lappend taps [list $tap outer outer]
   utl::info FLW 924 [format "own sinks outside the spine: %d at (%.1f, %.1f) um on a chain of %.0f um" \
@@ -287,12 +290,15 @@ foreach group $groups {
 }
 set ::env(TOP_REGISTER_TAP_CELLS) [lmap tap $register_taps {string range [$tap getName] 0 end-2}]
 
-# twice the minimum width and spacing on the trunks and both H
+# twice the minimum width and spacing on the trunks and both H; the outer
+# chains keep the default rule, since two of them share the central channel's
+# south end with the register port's pins, where global route had no track
+# to spare once they were wide (GRT-0232 in a trial)
 create_ndr -name clock_trunk \
   -width {Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4 TopMetal1 3.28} \
   -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.28}
 foreach net [concat [list $root] $::trunk_nets] {
-  if {[$net getName] ni $tap_nets} { assign_ndr -ndr clock_trunk -net [$net getName] }
+  if {[$net getName] ni $tap_nets && $net ni $outer_nets} { assign_ndr -ndr clock_trunk -net [$net getName] }
   $net setSigType CLOCK
 }
 detailed_placement
