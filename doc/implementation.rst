@@ -140,7 +140,22 @@ the flops and not taken early.
 The clock enters at the southwest corner. A trunk at twice the minimum width
 runs north in the west margin to the spine and east to the spine's centre, then
 splits as a balanced H to the four partition clock pins and to the top's own
-tree.
+tree. The own tree reaches eight column taps along the spine through a binary
+H. Own sinks that placement leaves outside the spine (four port registers of
+``u_reg_port`` beside the register pins in the south and east margins) form
+groups within 300 um, and each group gets a chain of its own from the own
+root through the central channel or a side margin, whichever is shorter,
+ending in a tap beside it (``clock_trunk.tcl``). Until run 5 they hung on a
+column tap up to 1.3 mm away, at 967 ps of clock slew. The outer chains keep
+the default routing rule: two of them share the channel's south end with the
+register port's pins.
+
+In ``shift`` mode both clocks run in phase, so the read data paths from
+``u_reg_port.read_hold`` (``clk``) into ``u_reg_port.reg_rdata`` (``reg_clk``)
+are timed there, while the functional constraints, which the flow repairs
+against, keep the clocks apart. The tree step puts a delay cell
+(``sg13g2_dlygate4sd1_1``) ahead of each of the 32 ``reg_rdata`` D pins for
+shift-mode hold; in ``func`` the path is bounded by ``set_max_delay 8.0``.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +280,13 @@ each level protects its own gates:
 - After the last repair of global routing, both levels put a diode beside
   each gate behind an input pin and beside SRAM inputs on long nets
   (``late_diodes.tcl``), so that no hold buffer stands between a pin and its
-  diode.
+  diode. The partition also puts one beside every standard-cell input on a
+  net over 600 um by half perimeter (``LATE_DIODE_LONG_NET``), for gates like
+  the scan input that the deck read at 201.9 on a 696 um net while the
+  router's checker read 199.48. The top then repairs slew and capacitance on
+  the global routes once more (``LATE_REPAIR_DESIGN``, 20% margins), since
+  global route's hold buffers come after its own design repair and the
+  diodes load the SRAM inputs.
 
 The router's checker reads the cumulative ratios a little lower than the
 kit's deck, which counts a diode only where the net reaches it at or below

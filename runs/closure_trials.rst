@@ -222,3 +222,69 @@ The ECO stage stays off (``TOP_ECO = 0``), and its repairs moved into the flow
 ahead of detailed routing: the read data delay cells into the tree step
 (``clock_balance.tcl``) and the design repair after the late diodes into
 ``flow/common/late_diodes.tcl`` (``LATE_REPAIR_DESIGN``).
+
+Diodes beside gates on long partition nets
+------------------------------------------
+
+The strict deck's last gate over its ratio in runs 4 and 5 was the scan input
+of ``g_bank[3].u_accumulator/result_zero`` in the partition, at 201.9 against
+200 on net ``return_data[96]`` (696 um by half perimeter), which the router's
+checker read at 199.48 and so never repaired. ``late_diodes.tcl`` now puts a
+diode beside every standard-cell input on a net over ``LATE_DIODE_LONG_NET``
+um; the partition sets 600. A scratch build took run 5's partition
+``4_cts.odb`` through global route, detailed route and GDS at three threads
+with it:
+
+.. code-block:: text
+
+   [INFO FLW-0970] late antenna diodes beside 163 gates behind input ports
+   [INFO FLW-0971] late antenna diodes beside 167 SRAM inputs on nets over 150 um
+   [INFO FLW-0972] late antenna diodes beside 548 gates on 230 nets over 600 um
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max 0.35            (6_finish.rpt; run 5: 0.36)
+
+and the strict deck on that partition GDS alone
+(``scripts/check_antenna_strict.py --top bpa_partition``):
+
+.. code-block:: text
+
+   CHECK antenna_strict PASS: no marker
+
+The trial ran at three threads, so its layout is not the one that the flow's
+eight threads give; the closing run shows the flow's own.
+
+Outer clock chains and the late design repair at global route
+-------------------------------------------------------------
+
+The top's own clock sinks outside the spine now get chains and taps of their
+own (``clock_trunk.tcl``). A scratch build from run 5's ``3_place.odb`` at
+eight threads, with run 5's partition views, grouped the four registers as
+run 4 had placed them:
+
+.. code-block:: text
+
+   [INFO FLW-0924] own sinks outside the spine: 1 at (4524.2, 349.6) um on a chain of 3435 um
+   [INFO FLW-0924] own sinks outside the spine: 1 at (4265.3, 35.9) um on a chain of 3451 um
+   [INFO FLW-0924] own sinks outside the spine: 2 at (1598.4, 35.9) um on a chain of 2161 um
+   [INFO FLW-0941] clock target 3.254 ns, partition registers 3.254 ns
+   [INFO FLW-0943] clk_outer_1_5/A: 1 sinks at 3.230 ns
+   [INFO FLW-0943] clk_outer_2_4/A: 1 sinks at 3.277 ns
+   [INFO FLW-0943] clk_outer_3_2/A: 2 sinks at 3.280 ns
+   [INFO FLW-0947] 32 delay cells ahead of the read data registers
+
+so the four registers sit within 26 ps of the tree's target, where run 4 read
+them 0.36 ns after the latest other sink at the slow corner. Three global
+routes of that build decided two fixes:
+
+- With the chains at the trunk's double width and spacing, the incremental
+  global route after the flow's design repair stopped with
+  ``[ERROR GRT-0232] Routing congestion too high`` at the central channel's
+  south end (x 2275 to 2347 um, y 160 to 280 um), where two of the chains
+  pass the register port's pins (capacity 19, usage 20). The chains now keep
+  the default rule; the next global route passed that point with no net
+  losing its rule (no GRT-0273, where the first had 16).
+- The design repair after the late diodes stopped with
+  ``[ERROR EST-0104] inconsistent parasitics state``, since it estimated
+  parasitics inside the diodes' incremental session. It now runs on the
+  completed routes and legalizes in an incremental session of its own, as
+  the flow's own repair does.

@@ -127,19 +127,24 @@ if {[info exists ::env(LATE_DIODE_LONG_NET)] && $::env(LATE_DIODE_LONG_NET) > 0}
   utl::info FLW 972 "no late antenna diodes on long nets (LATE_DIODE_LONG_NET unset)"
 }
 
-# The hold buffers that global route's repair put after its design repair
-# can drive long nets alone (run 4: one 1.5 mm net at 378 fF against 300 fF),
-# and the diodes above load the SRAM inputs (run 4: 0.631 ns of slew against
-# 0.5952 at A_BIST_DIN). When LATE_REPAIR_DESIGN is set, a design repair on
-# the global routes, with margins, comes after them.
-if {[info exists ::env(LATE_REPAIR_DESIGN)] && $::env(LATE_REPAIR_DESIGN)} {
-  detailed_placement
-  estimate_parasitics -global_routing
-  repair_design -cap_margin $::env(LATE_REPAIR_MARGIN) -slew_margin $::env(LATE_REPAIR_MARGIN)
-  utl::info FLW 973 "design repair after the late diodes, margins $::env(LATE_REPAIR_MARGIN)%"
-}
-
 detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental
+
+# The hold buffers that global route's repair put after its design repair
+# can drive long nets alone (run 4: one 1.5 mm net at 378 fF against 300 fF),
+# and the diodes above load the SRAM inputs (run 4: 0.631 ns of slew against
+# 0.5952 at A_BIST_DIN). When LATE_REPAIR_DESIGN is set, a design repair on
+# the completed global routes, with margins, comes after them, and only the
+# nets that the legalizer then moves are routed again.
+if {[info exists ::env(LATE_REPAIR_DESIGN)] && $::env(LATE_REPAIR_DESIGN)} {
+  estimate_parasitics -global_routing
+  repair_design -cap_margin $::env(LATE_REPAIR_MARGIN) -slew_margin $::env(LATE_REPAIR_MARGIN)
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  utl::info FLW 973 "design repair after the late diodes, margins $::env(LATE_REPAIR_MARGIN)%"
+}
