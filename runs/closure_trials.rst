@@ -273,7 +273,8 @@ run 4 had placed them:
    [INFO FLW-0947] 32 delay cells ahead of the read data registers
 
 so the four registers sit within 26 ps of the tree's target, where run 4 read
-them 0.36 ns after the latest other sink at the slow corner. Three global
+them at 3.814 ns, 0.356 ns after the latest partition register, at the slow
+corner (flat, extracted). Three global
 routes of that build decided two fixes:
 
 - With the chains at the trunk's double width and spacing, the incremental
