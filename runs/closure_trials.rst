@@ -274,7 +274,7 @@ run 4 had placed them:
 
 so the four registers sit within 26 ps of the tree's target, where run 4 read
 them at 3.814 ns, 0.356 ns after the latest partition register, at the slow
-corner (flat, extracted). Three global
+corner (flat, extracted). Four global
 routes of that build decided two fixes:
 
 - With the chains at the trunk's double width and spacing, the incremental
@@ -285,7 +285,20 @@ routes of that build decided two fixes:
   the default rule; the next global route passed that point with no net
   losing its rule (no GRT-0273, where the first had 16).
 - The design repair after the late diodes stopped with
-  ``[ERROR EST-0104] inconsistent parasitics state``, since it estimated
-  parasitics inside the diodes' incremental session. It now runs on the
-  completed routes and legalizes in an incremental session of its own, as
-  the flow's own repair does.
+  ``[ERROR EST-0104] inconsistent parasitics state``, both when it estimated
+  parasitics inside the diodes' incremental session and when it did so after
+  that session had ended. It now runs ahead of the diodes, on the parasitics
+  that global route has just estimated, and legalizes in an incremental
+  session of its own, as the flow's own repair does. The fourth global route
+  passed:
+
+  .. code-block:: text
+
+     [INFO RSZ-0034] Found 1 slew violations.
+     [INFO RSZ-0035] Found 1 fanout violations.
+     [INFO RSZ-0038] Inserted 4 buffers in 2 nets.
+     [INFO FLW-0973] design repair ahead of the late diodes, margins 20%
+     [INFO FLW-0971] late antenna diodes beside 336 SRAM inputs on nets over 40 um
+
+  At global route's estimate the repair finds almost nothing, so whether it
+  clears the misses that run 4's extraction showed is for sign-off to tell.

@@ -27,6 +27,23 @@ proc late_add_diode {net name x y} {
   [$inst findITerm A] connect $net
 }
 
+# The hold buffers that global route's repair put after its design repair
+# can drive long nets alone (run 4: one 1.5 mm net at 378 fF against 300 fF),
+# and late diodes load the SRAM inputs (run 4: 0.631 ns of slew against
+# 0.5952 at A_BIST_DIN). When LATE_REPAIR_DESIGN is set, a design repair with
+# margins runs first, on the parasitics that global route has just estimated,
+# and the legalizer's moves are routed again, as the flow's own repair does.
+# It comes before the diodes, since estimating parasitics again after them
+# stopped with EST-0104 (inconsistent parasitics state) in a trial; the
+# margins leave room for the diodes' load.
+if {[info exists ::env(LATE_REPAIR_DESIGN)] && $::env(LATE_REPAIR_DESIGN)} {
+  repair_design -cap_margin $::env(LATE_REPAIR_MARGIN) -slew_margin $::env(LATE_REPAIR_MARGIN)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  utl::info FLW 973 "design repair ahead of the late diodes, margins $::env(LATE_REPAIR_MARGIN)%"
+}
+
 global_route -start_incremental
 
 # gates behind input ports
@@ -131,20 +148,3 @@ detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental
-
-# The hold buffers that global route's repair put after its design repair
-# can drive long nets alone (run 4: one 1.5 mm net at 378 fF against 300 fF),
-# and the diodes above load the SRAM inputs (run 4: 0.631 ns of slew against
-# 0.5952 at A_BIST_DIN). When LATE_REPAIR_DESIGN is set, a design repair on
-# the completed global routes, with margins, comes after them, and only the
-# nets that the legalizer then moves are routed again.
-if {[info exists ::env(LATE_REPAIR_DESIGN)] && $::env(LATE_REPAIR_DESIGN)} {
-  estimate_parasitics -global_routing
-  repair_design -cap_margin $::env(LATE_REPAIR_MARGIN) -slew_margin $::env(LATE_REPAIR_MARGIN)
-  global_route -start_incremental
-  detailed_placement
-  check_placement -verbose
-  global_connect
-  global_route -end_incremental
-  utl::info FLW 973 "design repair after the late diodes, margins $::env(LATE_REPAIR_MARGIN)%"
-}
