@@ -302,3 +302,46 @@ routes of that build decided two fixes:
 
   At global route's estimate the repair finds almost nothing, so whether it
   clears the misses that run 4's extraction showed is for sign-off to tell.
+
+Sign-off of the scratch top
+---------------------------
+
+The scratch build above went on to GDS with the flow of commit 7f2a863 (the
+outer chains, the read data delay cells, the late design repair) and run 5's
+partition views, which lack the long-net diodes. Detailed route ended with no
+violation. ``signoff run --only routing,antenna,slack,clocks,electrical`` on
+it, with the pending rows of commit b251d05, read:
+
+.. code-block:: text
+
+   routing     pass   router_violations 0
+   antenna     pass
+   slack       fail   pending/* nothing fails under the pending row baeza_bpa:slack: remove the row
+                      setup +0.727 ns (func, slow); hold +0.0948 ns (shift and func, fast)
+   clocks      fail   pending/* nothing fails under the pending row baeza_bpa:clocks: remove the row
+                      slew/func/typ_1p20V_25C 59.565 ps (at most 150), scan_lockup_9_clk/GATE_N; 0 of 2632 pins over
+   electrical  open   capacitance/func/slow_1p08V_125C 2 pins over; worst hold10249/X 376.9 fF (at most 300),
+                      fanout10268/X 372.9 fF (at most 300)
+
+So the clock slew, the shift-mode hold and every SRAM input slew are met; the
+two checks fail only on their stale rows. The flat checks on that sign-off's
+exports and run 5's partition sign-off
+(``make check-flat-timing check-clock-tree TOP_SO=... PART_SO=...``):
+
+.. code-block:: text
+
+   slow_1p08V_125C setup: WNS 0.174 ns, TNS 0.000 ns, 0 failing endpoints
+   fast_1p32V_m40C hold: WNS 0.095 ns, TNS 0.000 ns, 0 failing endpoints
+   CHECK flat_timing PASS
+   clk: insertion 3.287 ns at u_part2/u_crossbar/g_lane[2].u_queue/g_entry[2].stored[38]$_DFF_P_/CLK (limit 5.1 ns)
+   clk: skew 0.552 ns between u_part2/.../stored[38]$_DFF_P_/CLK and u_broadcast.position_q[6]$_DFF_P_/CLK (limit 0.7 ns)
+   clk: top's own 2561 sinks at 2.918 to 3.221 ns, skew 0.468 ns
+   CHECK clock_tree PASS
+
+The two capacitance misses are both drivers of 1.5 mm nets:
+``hold10249`` (``sg13g2_dlygate4sd3_1``, a hold cell of global route's repair,
+1,483 um by half perimeter, two sinks) and ``fanout10268`` (``sg13g2_buf_1``,
+1,680 um, 15 sinks of which 10 are antenna diodes). Global route's estimate
+put both under the repair's 20% margin. The next step is a late repair that
+also splits every net over 1,000 um, whatever its estimate. The DRC and strict antenna runs of
+this scratch top had not ended when this was written.

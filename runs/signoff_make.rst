@@ -449,3 +449,39 @@ reason, and run 5's ``--record`` output was not taken in.
 to redo), found both sign-off reports made from the present GDS, and wrote
 26 views (``HANDOFF PASS: 26 views listed in build/handoff/MANIFEST.txt``),
 with the verdicts PASS for ``bpa_partition`` and FAIL for ``baeza_bpa``.
+
+Run 6, clean clone with the outer clock chains
+----------------------------------------------
+
+A fresh clone at commit 88cec1b, with an empty ``build/``, ran
+``make -j2 signoff RECORD=1`` at eight flow threads from 23:44. The partition
+reached its GDS at 01:06 (82 minutes, with the 548 long-net diodes:
+``[INFO FLW-0972] late antenna diodes beside 548 gates on 230 nets over 600
+um``), and its sign-off ended at 01:34:
+
+.. code-block:: text
+
+   bpa_partition            exit 0  SIGNOFF PASS bpa_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.193 ns (slow), hold +0.103 ns (fast), 37,478 placed cells at
+55.80%, 84.1 mW at the peak window, IR drop 0.0293%, no router violation, no
+DRC marker, and 27 of 30 mutants. The strict antenna deck on this partition
+GDS alone (``scripts/check_antenna_strict.py --top bpa_partition``), run by
+hand after the partition's sign-off, read no marker where runs 4 and 5 had
+read the scan input of ``g_bank[3].u_accumulator/result_zero`` at 201.9:
+
+.. code-block:: text
+
+   CHECK antenna_strict PASS: no marker
+
+The top's flow stopped at global route:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: global_route.tcl, 121 EST-0104
+
+in the design repair after the late diodes, which a scratch trial of the same
+commit had met an hour earlier (``runs/closure_trials.rst``). Commit 7f2a863
+moved that repair ahead of the diodes. The top has no sign-off from this run,
+and the own checks did not run.

@@ -52,19 +52,30 @@ setup uncertainty, and hold at the fast corner with 50 ps, in every mode.
 
 ## Status
 
-The design is not signed off. `bpa_partition` is: SIGNOFF PASS in both
-runs, and `signoff run --release` passes (30 checks, run 5). `baeza_bpa` is
-SIGNOFF FAIL in both runs. In run 4 it misses on electrical (7 SRAM input
-slews, one net's capacitance), a shift-mode hold of 7.6 ps and the clock
-slew of four registers at the south register pins, with the mutants open.
-The ECO stage of run 5 cleared the first two but its register move and its
-new routes of every net brought a setup miss of 10 ps, new slew and
-capacitance misses, 9,965 router markers and 9 DRC markers, so it is off
-in this commit (`TOP_ECO = 0` in `flow/baeza_bpa/config.mk`) and the top's
-flow is again that of run 4. No run has been made of this commit. The own
-checks pass but the flat clock skew and the strict antenna deck. Release 1.0
-is not marked: the release's own clean run and `signoff run --release` on
-the top have not been made, and the top is not signed off.
+The design is not signed off. `bpa_partition` is: SIGNOFF PASS in runs 4, 5
+and 6, and `signoff run --release` passes (30 checks, run 5). `baeza_bpa` was
+SIGNOFF FAIL in runs 4 and 5 (electrical, a shift-mode hold of 7.6 ps and
+the clock slew of four registers at the south register pins in run 4; the
+ECO stage of run 5 traded these for routing and DRC markers), and run 6
+(commit 88cec1b) stopped in the top's global route on a fault of the late
+design repair, fixed in commit 7f2a863.
+
+Since run 5 the flow gives the top's own clock sinks outside the spine
+chains of their own, puts the shift-mode delay cells ahead of the read data
+registers at the tree, repairs slew and capacitance once more after global
+route's hold buffers, and adds diodes beside gates on the partition's nets
+over 600 um; the ECO stage stays off. A scratch build of the top with that
+flow and run 5's partition views (`runs/closure_trials.rst`), not a clean
+run of `make signoff`, passed sign-off's routing, antenna, slack and clocks
+checks (setup +0.727 ns, hold +0.0948 ns, clock slew 59.6 ps) and the flat
+timing and clock-tree checks (flat skew 0.552 ns), and left two capacitance
+misses of 377 and 373 fF against 300 on drivers of 1.5 mm nets. Run 6's
+partition, with the long-net diodes, passed the strict antenna deck on its
+own. The rows of the misses that the scratch build cleared are out of
+`tb/pending`; that rests on the scratch build until a clean run shows it.
+The next clean run of `make signoff` is the closing run of this flow.
+Release 1.0 is not marked: the release's own clean run and `signoff run
+--release` on the top have not been made, and the top is not signed off.
 
 ## RTL freeze
 
@@ -133,9 +144,8 @@ sign-off leaves out here. The main ones, with the next step for each:
 
 | Item | Figure | Next step |
 |---|---|---|
-| Top clock slew and flat skew | 967 ps against 150 ps on 4 pins; skew 1.106 ns against 0.7 ns | a clock tap of their own for the registers at the south register pins, when the tree is built |
-| Top electrical and shift hold | 7 SRAM input slews (0.631 ns against 0.595), 378 fF against 300; -0.0076 ns | an ECO that rewires only the nets that it changes |
-| Strict antenna deck | one partition register gate at 201.9 against 200 (router's own figure 199.48) | a diode beside gates on nets over 600 um |
+| Top electrical | 2 drivers of 1.5 mm nets at 377 and 373 fF against 300 (scratch build of commit 7f2a863's flow; run 4 also had 7 SRAM input slews, which that build cleared) | the late repair also splits nets over 1,000 um, whatever their estimate |
+| Top clock slew, flat skew, shift hold; strict antenna gate | the first three met in the scratch build, the antenna gate on run 6's partition alone; run 4: 967 ps, 1.106 ns, -0.0076 ns, 201.9 | a clean run of `make signoff` to show them at the top |
 | Top mutants | 23 of 30 | a fault of the command's proof limit (`tool:` row) |
 | Kit's extra DRC rules on the top | not run to the end | a run of several hours of `--only drc` with them on |
 
