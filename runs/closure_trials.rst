@@ -342,6 +342,61 @@ The two capacitance misses are both drivers of 1.5 mm nets:
 ``hold10249`` (``sg13g2_dlygate4sd3_1``, a hold cell of global route's repair,
 1,483 um by half perimeter, two sinks) and ``fanout10268`` (``sg13g2_buf_1``,
 1,680 um, 15 sinks of which 10 are antenna diodes). Global route's estimate
-put both under the repair's 20% margin. The next step is a late repair that
-also splits every net over 1,000 um, whatever its estimate. The DRC and strict antenna runs of
-this scratch top had not ended when this was written.
+put both under the repair's 20% margin.
+
+The strict antenna deck on this scratch top, with run 5's partition merged,
+read only the partition gate that run 6's partition no longer has:
+
+.. code-block:: text
+
+   201.9  at (1275.69, 754.78)  Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+   201.9  at (1274.8, 753.18)  Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+   CHECK antenna_strict FAIL: 2 gate shapes break the antenna rules, worst cumulative metal ratio 201.9
+
+so the top's own wiring adds no gate over the ratio.
+
+Long wires in the late repair
+-----------------------------
+
+The late repair now also splits every net over ``LATE_REPAIR_MAX_WIRE`` um
+(1,000 in the top), whatever its estimate. The same scratch build, again from
+its ``4_cts.odb`` at eight threads:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0035] Found 1 fanout violations.
+   [INFO RSZ-0037] Found 679 long wires.
+   [INFO RSZ-0038] Inserted 816 buffers in 680 nets.
+   [INFO FLW-0973] design repair ahead of the late diodes, margins 20%
+   [INFO DRT-0199]   Number of violations = 0.
+
+and ``signoff run --only routing,antenna,slack,clocks,electrical``, still with
+the pending rows of commit b251d05:
+
+.. code-block:: text
+
+   routing     pass   router_violations 0
+   antenna     pass
+   slack       fail   nothing fails under the pending row baeza_bpa:slack: remove the row
+                      setup +0.715 ns (func, slow); hold +0.0923 ns (shift, fast)
+   clocks      fail   nothing fails under the pending row baeza_bpa:clocks: remove the row
+                      clock slew 65.9 ps
+   electrical  fail   nothing fails under the pending row baeza_bpa:electrical: remove the row
+
+Every slew and capacitance limit is met, and the three checks fail only on
+their stale rows, so the electrical row comes out of ``tb/pending`` too. The
+800 buffers cost 13 ps of setup and 2.5 ps of hold against the build before.
+The flat checks on that sign-off's exports, with run 5's partition sign-off:
+
+.. code-block:: text
+
+   slow_1p08V_125C setup: WNS 0.174 ns, TNS 0.000 ns, 0 failing endpoints
+   fast_1p32V_m40C hold: WNS 0.099 ns, TNS 0.000 ns, 0 failing endpoints
+   clk: insertion 3.297 ns at u_part2/u_crossbar/g_lane[2].u_queue/g_entry[2].stored[38]$_DFF_P_/CLK (limit 5.1 ns)
+   clk: skew 0.557 ns between u_part2/.../stored[38]$_DFF_P_/CLK and u_rotator.low_i[15]$_DFF_P_/CLK (limit 0.7 ns)
+   CHECK flat_timing PASS
+   CHECK clock_tree PASS
+
+DRC and the other checks of sign-off were not run on this build.
+

@@ -124,6 +124,7 @@ export LATE_DIODE_MACRO_NET = 40
 # a design repair after the diodes and global route's hold buffers
 export LATE_REPAIR_DESIGN = 1
 export LATE_REPAIR_MARGIN = 20
+export LATE_REPAIR_MAX_WIRE = 1000
 
 # detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

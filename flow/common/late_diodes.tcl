@@ -36,8 +36,13 @@ proc late_add_diode {net name x y} {
 # It comes before the diodes, since estimating parasitics again after them
 # stopped with EST-0104 (inconsistent parasitics state) in a trial; the
 # margins leave room for the diodes' load.
+# Global route's estimate read two 1.5 mm nets of the top (a hold delay cell's
+# and a fanout buffer's) under the margins that sign-off's extraction put
+# at 377 and 373 fF against 300, so the repair also splits every net longer
+# than LATE_REPAIR_MAX_WIRE um, whatever its estimate.
 if {[info exists ::env(LATE_REPAIR_DESIGN)] && $::env(LATE_REPAIR_DESIGN)} {
-  repair_design -cap_margin $::env(LATE_REPAIR_MARGIN) -slew_margin $::env(LATE_REPAIR_MARGIN)
+  repair_design -cap_margin $::env(LATE_REPAIR_MARGIN) -slew_margin $::env(LATE_REPAIR_MARGIN) \
+    -max_wire_length $::env(LATE_REPAIR_MAX_WIRE)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental

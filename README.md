@@ -62,18 +62,19 @@ design repair, fixed in commit 7f2a863.
 
 Since run 5 the flow gives the top's own clock sinks outside the spine
 chains of their own, puts the shift-mode delay cells ahead of the read data
-registers at the tree, repairs slew and capacitance once more after global
-route's hold buffers, and adds diodes beside gates on the partition's nets
-over 600 um; the ECO stage stays off. A scratch build of the top with that
-flow and run 5's partition views (`runs/closure_trials.rst`), not a clean
-run of `make signoff`, passed sign-off's routing, antenna, slack and clocks
-checks (setup +0.727 ns, hold +0.0948 ns, clock slew 59.6 ps) and the flat
-timing and clock-tree checks (flat skew 0.552 ns), and left two capacitance
-misses of 377 and 373 fF against 300 on drivers of 1.5 mm nets. Run 6's
-partition, with the long-net diodes, passed the strict antenna deck on its
-own. The rows of the misses that the scratch build cleared are out of
-`tb/pending`; that rests on the scratch build until a clean run shows it.
-The next clean run of `make signoff` is the closing run of this flow.
+registers at the tree, repairs slew, capacitance and wires over 1,000 um once
+more after global route's hold buffers, and adds diodes beside gates on the
+partition's nets over 600 um; the ECO stage stays off. A scratch build of the
+top with that flow and run 5's partition views (`runs/closure_trials.rst`),
+not a clean run of `make signoff`, passed sign-off's routing, antenna,
+slack, clocks and electrical checks (setup +0.715 ns, hold +0.0923 ns, clock
+slew 65.9 ps) and the flat timing and clock-tree checks (flat setup
++0.174 ns, hold +0.099 ns, skew 0.557 ns). Run 6's partition,
+with the long-net diodes, passed the strict antenna deck on its own, and the
+scratch top added no gate over the deck's ratio. The rows of the misses that
+the scratch builds cleared are out of `tb/pending`; that rests on those
+builds until a clean run shows it. The next clean run of `make signoff` is
+the closing run of this flow.
 Release 1.0 is not marked: the release's own clean run and `signoff run
 --release` on the top have not been made, and the top is not signed off.
 
@@ -144,8 +145,7 @@ sign-off leaves out here. The main ones, with the next step for each:
 
 | Item | Figure | Next step |
 |---|---|---|
-| Top electrical | 2 drivers of 1.5 mm nets at 377 and 373 fF against 300 (scratch build of commit 7f2a863's flow; run 4 also had 7 SRAM input slews, which that build cleared) | the late repair also splits nets over 1,000 um, whatever their estimate |
-| Top clock slew, flat skew, shift hold; strict antenna gate | the first three met in the scratch build, the antenna gate on run 6's partition alone; run 4: 967 ps, 1.106 ns, -0.0076 ns, 201.9 | a clean run of `make signoff` to show them at the top |
+| Top electrical, clock slew, flat skew, shift hold; strict antenna gate | met in the scratch builds of commit 7f2a863's flow and the wire limit, the antenna gate on run 6's partition alone; run 4: 7 SRAM input slews and 378 fF, 967 ps, 1.106 ns, -0.0076 ns, 201.9 | a clean run of `make signoff` to show them at the top |
 | Top mutants | 23 of 30 | a fault of the command's proof limit (`tool:` row) |
 | Kit's extra DRC rules on the top | not run to the end | a run of several hours of `--only drc` with them on |
 
