@@ -108,6 +108,24 @@ standard cells and macros over the core.
      - 0
      - 0 and 9 (main rules); 9,965 router markers at the top
      - 55.68% and 75.69% with the partitions as macros
+   * - :doc:`signoff_make`, run 6
+     - both; the top stopped at global route
+     - partition GDS and sign-off
+     - +0.193 (sign-off)
+     - 0.000
+     - +0.103 (sign-off)
+     - 0
+     - 0, main rules of the kit's deck
+     - 55.80%
+   * - :doc:`closure_trials`, scratch top with the wire limit
+     - ``baeza_bpa`` on run 5's partition views
+     - GDS, sign-off's routing, slack, clocks and electrical checks
+     - +0.715 (sign-off)
+     - 0.000
+     - +0.0923 (sign-off)
+     - 0
+     - 0 from the router, deck not run on this build
+     - not read
 
 Slack in the later rows is read with the built tree and extracted
 parasitics. The partition's figures are sign-off's (``signoff run``, every
