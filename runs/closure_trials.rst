@@ -400,3 +400,17 @@ The flat checks on that sign-off's exports, with run 5's partition sign-off:
 
 DRC and the other checks of sign-off were not run on this build.
 
+
+Two more runs on the scratch tops gave no result on the design:
+
+- ``signoff run --only drc`` on the first scratch top stopped when klayout was
+  killed at 15.6 GB (``klayout exited with -9 ... Executing rule GFil.d``),
+  while three other runs shared the machine.
+- ``signoff run --only placement,macros,grid,power,ir,lvs,corners,parasitics,sdc,constrained,exceptions``
+  on the second passed ten checks and stopped in LVS with
+  ``inside/bpa_partition nothing shows that this macro is clean``, since the
+  scratch build held no sign-off of its partition. Its power and IR figures
+  were taken without the bench check, which names the peak window, and are
+  not compared with the runs'.
+
+DRC and LVS of the new flow's top are therefore for the closing run.
