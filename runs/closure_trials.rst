@@ -414,3 +414,19 @@ Two more runs on the scratch tops gave no result on the design:
   not compared with the runs'.
 
 DRC and LVS of the new flow's top are therefore for the closing run.
+
+Kit's extra DRC rules on the second scratch top
+-----------------------------------------------
+
+A run of ``signoff run --only drc -j 4`` with ``extra_rules = true`` (a copy
+of the configuration in the scratch clone, not committed) on the second
+scratch top's GDS started beside the closing runs of ``make signoff``. A
+watchdog stopped it after 29 minutes, with the machine's available memory at
+6 GB, so that the closing runs kept theirs:
+
+.. code-block:: text
+
+   MemAvailable 6G, killing xdrc
+   rc=143
+
+It gave no marker count, and the ``drc-extra-rules`` row stands as it was.
