@@ -126,6 +126,24 @@ standard cells and macros over the core.
      - 0
      - 0 from the router, deck not run on this build
      - not read
+   * - :doc:`signoff_make`, run 7 (closing)
+     - both
+     - GDS and sign-off at both levels; own checks
+     - +0.193 and +0.468 (sign-off)
+     - 0.000
+     - +0.103 and +0.065 (sign-off, shift)
+     - 0
+     - 0 and 0, main rules of the kit's deck
+     - 55.80% and 75.75% with the partitions as macros
+   * - :doc:`signoff_make`, run 8
+     - both; the top's sign-off killed for memory
+     - partition sign-off, top GDS equal to run 7's
+     - +0.193 (sign-off)
+     - 0.000
+     - +0.103 (sign-off)
+     - 0
+     - 0, main rules of the kit's deck
+     - 55.80%
 
 Slack in the later rows is read with the built tree and extracted
 parasitics. The partition's figures are sign-off's (``signoff run``, every

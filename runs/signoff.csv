@@ -5,35 +5,35 @@ baeza_bpa,bench_peak_end_ns,87380
 baeza_bpa,bench_peak_start_ns,86311
 baeza_bpa,bench_steady_end_ns,157626
 baeza_bpa,bench_steady_start_ns,20826
-baeza_bpa,cell_area_um2,391959
+baeza_bpa,cell_area_um2,403053
 baeza_bpa,core_area_um2,1.39007e+07
 baeza_bpa,die_area_um2,1.39353e+07
 baeza_bpa,excepted_endpoints,332
 baeza_bpa,exceptions,21
-baeza_bpa,hold_slack_ns,-0.007629
+baeza_bpa,hold_slack_ns,0.064982
 baeza_bpa,max_delays_ns,8
 baeza_bpa,period_ns,8.474
-baeza_bpa,power_mw,382.418
-baeza_bpa,setup_slack_ns,0.304708
+baeza_bpa,power_mw,380.647
+baeza_bpa,setup_slack_ns,0.467513
 baeza_bpa,sustained_update_pct,96.9697
 baeza_bpa,synth_cells,16211
 baeza_bpa,timed_endpoints,21771
-baeza_bpa,wire_length_um,2.58536e+06
+baeza_bpa,wire_length_um,2.50268e+06
 bpa_partition,bench_chirp_cycles,704
 bpa_partition,bench_lanes,3
 bpa_partition,bench_peak_end_ns,87380
 bpa_partition,bench_peak_start_ns,86311
 bpa_partition,bench_steady_end_ns,157626
 bpa_partition,bench_steady_start_ns,20826
-bpa_partition,cell_area_um2,749204
+bpa_partition,cell_area_um2,752170
 bpa_partition,core_area_um2,2.4277e+06
 bpa_partition,die_area_um2,2.4518e+06
 bpa_partition,excepted_endpoints,0
 bpa_partition,exceptions,6
-bpa_partition,hold_slack_ns,0.104302
+bpa_partition,hold_slack_ns,0.103153
 bpa_partition,period_ns,8.474
-bpa_partition,power_mw,84.0977
-bpa_partition,setup_slack_ns,0.174437
+bpa_partition,power_mw,84.1211
+bpa_partition,setup_slack_ns,0.193464
 bpa_partition,synth_cells,29210
 bpa_partition,timed_endpoints,38621
-bpa_partition,wire_length_um,1.87408e+06
+bpa_partition,wire_length_um,1.87513e+06

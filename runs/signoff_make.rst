@@ -485,3 +485,118 @@ in the design repair after the late diodes, which a scratch trial of the same
 commit had met an hour earlier (``runs/closure_trials.rst``). Commit 7f2a863
 moved that repair ahead of the diodes. The top has no sign-off from this run,
 and the own checks did not run.
+
+Run 7, the closing clean run
+----------------------------
+
+A fresh clone at commit 3ab44cd, with an empty ``build/``, ran
+``make -j2 signoff RECORD=1`` at eight flow threads from 05:23 to 09:44
+(4 h 21 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - End
+   * - partition flow to GDS and views
+     - done; the same figures as run 6 (37,478 placed cells, 55.80%)
+     - 06:33
+   * - ``signoff run`` of ``bpa_partition``
+     - SIGNOFF PASS, 29 checks; setup +0.193 ns, hold +0.103 ns
+     - 06:52
+   * - top flow to GDS and views
+     - done; synthesis 06:39, tree 07:13, global route 07:23, detailed
+       route 07:48 with 0 violations, GDS 07:56
+     - 07:59
+   * - ``signoff run`` of ``baeza_bpa``
+     - SIGNOFF OPEN, 29 checks passed, mutants open (the ``tool:`` row)
+     - 09:06
+   * - strict antenna deck, beside the top's sign-off
+     - FAIL, 5 gate shapes, worst 259.5
+     - 09:06
+   * - other own checks
+     - check-scan, check-xprop, check-flat-timing, check-clock-tree,
+       check-final-floorplan, check-trunk, check-current-density and
+       check-flat-ir PASS
+     - 09:44
+
+.. code-block:: text
+
+   bpa_partition            exit 0  SIGNOFF PASS bpa_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   baeza_bpa                exit 0  SIGNOFF OPEN baeza_bpa (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   check-antenna-strict     exit 2  CHECK antenna_strict FAIL: 5 gate shapes break the antenna rules, worst cumulative metal ratio 259.5
+   check-scan               exit 0  CHECK scan PASS
+   check-xprop              exit 0  CHECK xprop PASS
+   check-flat-timing        exit 0  CHECK flat_timing PASS
+   check-clock-tree         exit 0  CHECK clock_tree PASS
+   check-final-floorplan    exit 0  CHECK final_floorplan PASS
+   check-trunk              exit 0  CHECK trunk PASS
+   check-current-density    exit 0  CHECK current_density PASS
+   check-flat-ir            exit 0  CHECK flat_ir PASS
+   sign-off: some steps failed (see build/signoff/status)
+
+The top's sign-off, the first clean one of this flow, passed every check
+but ``mutants``: routing (0 router violations), antenna, DRC (590 rules of
+the kit's main deck, no marker), LVS, slack, clocks and electrical.
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C 0.46751 ns (at least 0), u_reg_port.access_addr[7]$_DFFE_PP_/Q to u_reg_port.read_hold[1]$_SDFFCE_PN0P_/D
+   hold/func/fast_1p32V_m40C 0.091218 ns (at least 0), u_reg_port.held_addr[0]$_DFFE_PP_/Q to u_reg_port.u_core_ready_sync.stage1$_DFF_PN0_/SCD
+   hold/shift/fast_1p32V_m40C 0.064982 ns (at least 0), u_reg_port.ack_level$_DFFE_PN0P_/Q to u_reg_port.u_ack_sync.stage1$_DFF_PN1_/D
+   slew/func/slow_1p08V_125C pass 0 pins over; worst u_output_path.u_buffer.g_macro[0].u_sram.u_macro/A_BIST_DIN[29] 0.5618 ns (at most 0.5952)
+   slew/func/typ_1p20V_25C pass 56.213 ps (at most 150), u_chirp_input.beat_data[49]$_DFFE_PP_/CLK; 0 of 2632 pins over
+   drop/VDD pass 0.80183 % (at most 1), 9.62 mV at hold9738 (325.156, 1405.84)
+   drop/VSS pass 0.49575 % (at most 1), 5.95 mV at clkbuf_leaf_35_clk_own_2_0_0_X_regs (349.2, 1424.67)
+   FAIL all 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+
+The seven survivors are those of the ``tool:`` row (5, 7, 10, 18, 23, 24
+and 28), and the proofs again stopped at 20 s (51) and 30 s (15) of CPU
+(``prlimit`` in ``mutants/proofs/*.cmd``), so the row stands as written.
+
+The flat checks on this run's exports:
+
+.. code-block:: text
+
+   slow_1p08V_125C setup: WNS 0.194 ns, TNS 0.000 ns, 0 failing endpoints
+   fast_1p32V_m40C hold: WNS 0.089 ns, TNS 0.000 ns, 0 failing endpoints
+   clk: insertion 3.281 ns at u_part1/u_crossbar/g_lane[2].u_queue/g_entry[3].stored[3]$_DFF_P_/CLK (limit 5.1 ns)
+   clk: skew 0.601 ns between u_part1/u_crossbar/g_lane[2].u_queue/g_entry[3].stored[3]$_DFF_P_/CLK and u_rotator.low_i[19]$_DFF_P_/CLK (limit 0.7 ns)
+   VDD worst drop 15.54 mV, 1.295% of 1.2 V, at (155.28, 1421.28) on Metal1 in top, clkbuf_3_0__f_clk_own_2_0_0_X_regs
+   VSS worst drop 12.39 mV, 1.033% of 1.2 V, at (2100.72, 1364.58) on Metal1 in top, clkbuf_leaf_62_clk_own_2_3_0_X
+   VSS worst strap on Metal1: 0.5729 mA/um, 57.3% of 1, at (3047.40, 57.56), 0.44 um wide, in u_part3
+
+The strict antenna deck read two gates, both on their Metal2 piece:
+
+.. code-block:: text
+
+   259.5  at (767.25, 1914.56)  Ant.b_Metal2, Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+   200.1  at (1183.46, 1679.62)  Ant.b_Metal2, Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+
+The first (Metal2 ratio 255.7, two shapes) is the input of ``u_part0``'s
+hold delay cell ``hold24814`` on its pin ``bc_sample[17]``. The top's net
+(``net8499``, from the spine buffer ``place8500`` to the pins of
+``u_part0`` and ``u_part2``) reaches ``u_part0``'s pin on 128 um of Metal2
+between a Metal3 jog and the pin. The top's diode beside the pin
+(``antenna_47``) joins the net on Metal3, and inside the partition the pin's
+Metal2 runs 10 um to the delay cell while both of its port diodes join on
+Metal3 and Metal4, so no diode is on the gate's Metal2 piece. The router's
+checker does not see the gate, since the partition's LEF states no gate
+area (sign-off's antenna note). The second (199.5 on Metal2, three shapes)
+is the input of the spine buffer ``place8366`` on ``bc_sample[185]``, a net
+without a diode, since the top's flow sets no long-net diode class. Both
+stand in ``tb/pending``.
+
+Run 8, a second clean clone beside run 7
+----------------------------------------
+
+A second fresh clone of commit 3ab44cd started ``make -j2 signoff
+RECORD=1`` eleven minutes after run 7, at a lower priority and with the
+kernel's out-of-memory choice set to fall on it first. Its partition
+reached SIGNOFF PASS with run 7's figures, and its top flow ended with a
+``6_final.def`` equal to run 7's (the same checksum, dates aside). Its
+top's sign-off and strict antenna deck were then killed by the kernel for
+memory while run 7's DRC, LVS and strict deck ran (``exit 137``; klayout
+``exited with -9``), and the run was stopped. It is not a sign-off, and it
+does not stand for the release's second run.

@@ -45,7 +45,7 @@ for instance in top.each_inst():
     else:
         top.shapes(cells).insert(instance.bbox())
 
-clock = re.compile(r"clk_(entry|trunk|h)")
+clock = re.compile(r"clk_(entry|trunk|h|outer)")
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     name = info.name or ""
