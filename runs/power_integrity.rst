@@ -77,8 +77,9 @@ mA/um for wires and mA a cut for vias):
      - 10.2% at (2281.46, 28.68), top
      - 7.3% at (3123.00, 63.78), top
 
-Metal2 to Metal4 carry no supply strap in the flat grid beyond the vias'
-landing pads, which the via rows cover. The own check of each level on
+The flat check prints no strap line for Metal2 to Metal4. The level checks
+read them: Metal2 1.6%, Metal3 0.3% and Metal4 0.7% in the partition, and
+Metal4 3.0% and Metal5 3.4% in the top. The own check of each level on
 sign-off's currents (``check-current-density``) read 14.7% on Metal1 and
 4.3% on Via1 in the partition, and 29.7% on Metal1 and 29.5% on TopVia2 in
 the top. The worst segment of the flat solve, 57.3% of the limit on a
