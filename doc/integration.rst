@@ -67,7 +67,7 @@ Pins
 
 Every signal pin lies on the die's edge, as the SoC's neighbours need it.
 Positions are pin centres from the southwest corner of the 4,573.92 by 3,046.68 um
-die, read from the floorplan of run 4.
+die, read from the routed top of run 7 of ``make signoff`` (commit 3ab44cd).
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,8 @@ which the SoC's clock tree balances against the macro's clock pin latency.
      - test controller on the south edge
 
 The mean clock arrival at the port registers of the routed top, as sign-off
-measures it in ``func`` mode in run 4 of ``make signoff``, is given below.
+measures it in ``func`` mode in run 7 of ``make signoff`` (commit 3ab44cd),
+is given below.
 Sign-off counts the budgets from the register whose arrival lies nearest that
 mean.
 
@@ -151,14 +152,14 @@ mean.
      - ``clk``
      - ``reg_clk``
    * - slow, 1.08 V, 125 C
-     - 3.082 ns
-     - 3.224 ns
+     - 2.878 ns
+     - 3.020 ns
    * - typical, 1.20 V, 25 C
-     - 1.971 ns
-     - 2.038 ns
+     - 1.845 ns
+     - 1.915 ns
    * - fast, 1.32 V, -40 C
-     - 1.364 ns
-     - 1.404 ns
+     - 1.278 ns
+     - 1.322 ns
 
 Antennas
 --------
@@ -251,7 +252,8 @@ beside the top's results. Each chain ends in an AND gate with ``scan_en``, so
      - ``clk`` and ``reg_clk``, two lockup latches
      - the top's own flops, ending on the core reset synchronizer's second stage
 
-The lengths are those of the final netlists of run 4. A pattern therefore
+The lengths are those of the final netlists of run 7, as ``make check-scan``
+read them. A pattern therefore
 takes 2,981 shift cycles, the length of the longest chain.
 
 The tester runs scan as follows.
