@@ -1,10 +1,11 @@
-BIST and scan on the final netlists, run 4
-==========================================
+BIST and scan on the final netlists
+===================================
 
 ``scripts/bist_netlist.py`` runs March C- from reset in ``mbist`` mode on each
-level's final netlist (sign-off's export of run 4), with the kit's SRAM
-models, and again with a copy of one model in which bit 13 of word 301 always
-stores a one.
+level's final netlist (sign-off's export), with the kit's SRAM models, and
+again with a copy of one model in which bit 13 of word 301 always stores a
+one. The partition's row is run 7's netlist (commit 3ab44cd, the closing
+run); the top's row is run 4's, as below.
 
 .. list-table::
    :header-rows: 1
@@ -13,21 +14,44 @@ stores a one.
      - Macros
      - Good run
      - Stuck bit
-   * - ``bpa_partition``
+   * - ``bpa_partition``, run 7
      - 4 two-port
      - done after 10,247 cycles, fail low, held 50 cycles
      - fail rose after 1,122 cycles
-   * - ``baeza_bpa`` with four partitions
+   * - ``baeza_bpa`` with four partitions, run 4
      - 4 single-port, 16 two-port
      - done after 10,251 cycles, fail low, held 50 cycles
      - fail rose after 1,123 cycles
 
-The top's two builds took 3,426 s and 3,258 s in Verilator. ``make
+The partition's run 7 builds took 849 s and 933 s:
+
+.. code-block:: text
+
+   good run: bist_done 1, bist_fail 0 after 10247 cycles
+   good run: result held for 50 of 50 cycles
+   stuck run: bist_done 1, bist_fail 1 after 10247 cycles, bist_fail rose after 1122 cycles
+   BIST PASS
+
+The top's run on run 7's netlist did not end. Its two Verilator builds,
+started beside run 7's top sign-off and then beside the ``--release`` runs,
+had their compilers killed by the kernel for memory (15.7 GB each), and the
+good run's build stopped at the script's time-out:
+
+.. code-block:: text
+
+   FAIL verilator stopped (time-out) after 4054 s, see build/netlistsims/bist_top/good/build.log
+   BIST FAIL
+
+So the memory BIST of the top stands on run 4's netlist, whose two builds
+took 3,426 s and 3,258 s with the machine to themselves; run 7's top netlist
+has not been simulated in ``mbist``. ``make
 selftest-bist`` failed the check, as it must, on a missing netlist, on a
 netlist whose ``bist_done`` is left open, and on a stuck bit at word 600,
 which no read reaches.
 
-``make check-scan`` shifted every chain of both final netlists at 50 ns:
+``make check-scan`` in run 7 shifted every chain of both final netlists at
+50 ns (3,181 clocks; 199 s for the partition, 1,134 s for the top), with the
+lengths and order of run 4:
 
 .. code-block:: text
 
