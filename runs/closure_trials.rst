@@ -430,3 +430,37 @@ watchdog stopped it after 29 minutes, with the machine's available memory at
    rc=143
 
 It gave no marker count, and the ``drc-extra-rules`` row stands as it was.
+
+Partition gate areas for the router's antenna checker
+-----------------------------------------------------
+
+Run 7's strict antenna deck read two gates over 200 at the top (see
+``signoff_make.rst``): one behind a partition pin, which the router's
+checker cannot see since the partition's LEF states no gate area, and one on
+a long top net without a diode. A scratch build on run 8's clone (the same
+layout as run 7) restarted the top at global route with two changes, neither
+committed:
+
+- before global route, each of the partition's 219 input pins that drives a
+  gate got that gate area (the sum of the kit's ``ANTENNAGATEAREA`` of the
+  standard-cell inputs on the pin's net, read from the routed partition) in
+  the database's copy of the partition, so that ``repair_antennas`` and the
+  router's checker count the partition's gates;
+- the top's flow set ``LATE_DIODE_LONG_NET = 600``.
+
+.. code-block:: text
+
+   [INFO FLW-0949] gate areas on 219 partition inputs
+   [INFO FLW-0972] late antenna diodes beside 1623 gates on 1420 nets over 600 um
+   [INFO GRT-0012] Found 48 antenna violations.
+   [INFO GRT-0015] Inserted 48 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+Detailed route ended with no violation and no antenna error of the
+router's checker, and the flow's estimate of setup slack fell from 0.94 to
+0.87 ns. The strict deck on this GDS had not ended when the session's runs
+were stopped, and no sign-off was run on it, so the trial gives no figure
+of the deck yet. The committed way to do this is to write the gate areas
+into the partition's LEF when its abstract is written, so that sign-off's
+antenna check sees the partition's inputs as well.

@@ -600,3 +600,31 @@ top's sign-off and strict antenna deck were then killed by the kernel for
 memory while run 7's DRC, LVS and strict deck ran (``exit 137``; klayout
 ``exited with -9``), and the run was stopped. It is not a sign-off, and it
 does not stand for the release's second run.
+
+Release runs after run 7
+------------------------
+
+``signoff run --release`` ran on run 7's build, each level with its own
+``--out`` (``build/signoff_release/``), from 09:44, beside the antenna trial
+of ``runs/closure_trials.rst`` and the top's memory BIST.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpa_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   mutants all pass 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   mutants control pass 75 % (at least 70), 15 of 20 caught (0 others proved equivalent, 1 set aside)
+   coverage lines pass 99.301 % (at least 90), 568 of 572 covered
+   coverage branches pass 98.438 % (at least 90), 252 of 256 covered
+
+On the main bench alone the partition keeps 26 of 30 and 15 of 20, as in
+run 5. The top's release run failed ``mutants`` with run 7's 23 of 30, its
+``tool:`` row shown beside the failure (``[open: tool: ...]``), and passed
+every other check that had ended by 11:01 (LVS at 4,070 s), with the same
+figures as run 7:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2830 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent); ... [open: tool: sign-off's proofs stop at 20 s of CPU each ...
+   PASS  ir           2 of 2 items passed, 3081 s
+   PASS  lvs          11 of 11 items passed, 4070 s
