@@ -459,8 +459,8 @@ committed:
 
 Detailed route ended with no violation and no antenna error of the
 router's checker, and the flow's estimate of setup slack fell from 0.94 to
-0.87 ns. The strict deck on this GDS had not ended when the session's runs
-were stopped, and no sign-off was run on it, so the trial gives no figure
-of the deck yet. The committed way to do this is to write the gate areas
+0.87 ns. The strict deck on this GDS had not ended when this record was written (44
+minutes in, at the Metal5 ratio), and no sign-off was run on it, so the
+trial gives no figure of the deck yet. The committed way to do this is to write the gate areas
 into the partition's LEF when its abstract is written, so that sign-off's
 antenna check sees the partition's inputs as well.

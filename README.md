@@ -71,7 +71,8 @@ Release 1.0 is not marked. After run 7, `signoff run --release` on the
 partition gave SIGNOFF PASS (30 checks; 26 of 30 and 15 of 20 mutants, lines
 99.30% and branches 98.44% on the main bench alone), and on the top it
 failed `mutants`, the check that the `tool:` row holds open in the runs
-that are not a release (`runs/signoff_make.rst`). The release's second
+that are not a release, and passed every other check that had ended when
+this was written; its DRC had not (`runs/signoff_make.rst`). The release's second
 clean run of `make signoff` has not been made: run 8, a second clone beside
 run 7, reproduced the partition's sign-off and the top's layout exactly,
 and its top's sign-off was killed for memory. The top is not signed off.
