@@ -1,6 +1,8 @@
-# The partition's abstract states no antenna areas, so the router's checker
-# cannot see the gates behind its inputs nor the driver of its outputs. A diode
-# goes beside each partition input and beside each gate that a partition drives.
+# The partition's abstract states the gate area behind each input (written
+# by its abstract step), but not the metal inside it nor the driver of its
+# outputs. A diode goes beside each partition input and beside each gate that
+# a partition drives; the router's checker and repair then judge the top's
+# wires into the inputs against the gates behind them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]

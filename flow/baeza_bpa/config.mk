@@ -121,6 +121,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/late_diodes.tcl
 export LATE_DIODE_REACH = 5
 export LATE_DIODE_MACRO_NET = 40
+# and beside standard-cell inputs on nets over 600 um: the strict deck read
+# 200.1 on Metal2 at a spine buffer at the end of a bc_sample net with no diode
+export LATE_DIODE_LONG_NET = 600
 # a design repair after the diodes and global route's hold buffers
 export LATE_REPAIR_DESIGN = 1
 export LATE_REPAIR_MARGIN = 20
