@@ -110,8 +110,14 @@ ci-verify:
 	signoff run signoff/baeza_bpa.toml --only lock,design,bench,coverage,mutants --out $(CI)/baeza_bpa
 	signoff run signoff/bpa_partition.toml --only lock,design,bench,coverage,mutants --out $(CI)/bpa_partition
 
+# The partition is placed, and its placement-stage views (ideal clock, wires
+# estimated) stand in for the routed partition at the top. The top is taken
+# only to its floorplan, which its floorplan check judges without the top's
+# own chains (stitched at placement), and its constraints are judged early on
+# its synthesized netlist; make signoff places, routes and judges it whole.
 ci-flow: place-views-partition
 	signoff run signoff/bpa_partition.toml --early $(PARTITION_RESULTS)/3_place.odb --out $(CI)/bpa_partition.early
-	$(MAKE) --no-print-directory place-top TOP_WORK=$(CI_TOP) TOP_PARTITION_VIEWS=$(PARTITION_PLACE_VIEWS) TOP_PARTITION_TARGET=
-	signoff run signoff/baeza_bpa.toml --early $(CI_TOP)/results/ihp-sg13g2/baeza_bpa/base/3_place.odb \
+	$(MAKE) --no-print-directory floorplan-top TOP_WORK=$(CI_TOP) TOP_PARTITION_VIEWS=$(PARTITION_PLACE_VIEWS) TOP_PARTITION_TARGET=
+	$(PYTHON_EXE) scripts/check_top_floorplan.py --floorplan $(CI_TOP)/results/ihp-sg13g2/baeza_bpa/base/2_floorplan.odb
+	signoff run signoff/baeza_bpa.toml --early $(CI_TOP)/results/ihp-sg13g2/baeza_bpa/base/1_2_yosys.v \
 	  -D partition=$(PARTITION_PLACE_VIEWS) --out $(CI)/baeza_bpa.early

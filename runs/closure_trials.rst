@@ -459,8 +459,34 @@ committed:
 
 Detailed route ended with no violation and no antenna error of the
 router's checker, and the flow's estimate of setup slack fell from 0.94 to
-0.87 ns. The strict deck on this GDS had not ended when this record was written (44
-minutes in, at the Metal5 ratio), and no sign-off was run on it, so the
-trial gives no figure of the deck yet. The committed way to do this is to write the gate areas
-into the partition's LEF when its abstract is written, so that sign-off's
-antenna check sees the partition's inputs as well.
+0.87 ns. The strict deck on this GDS was stopped with the session that
+started it, 47 minutes in, at the TopVia1 ratio (its log's last line), and
+no sign-off was run on it, so the trial gives no figure of the deck. The
+committed way to do this is to write the gate areas into the partition's
+LEF when its abstract is written, so that sign-off's antenna check sees the
+partition's inputs as well.
+
+The abstract step now does that (commit 4030718): after
+``write_abstract_lef`` it sums, for each input pin, the ``ANTENNAGATEAREA``
+of the kit's standard-cell and SRAM LEFs over the input pins on the pin's
+net, and writes ``ANTENNAMODEL OXIDE1`` and ``ANTENNAGATEAREA`` into the
+pin; the step stops if no input reaches a gate or if the number of pins
+written differs from the number found. On run 7's routed partition, in a
+scratch folder, it gave the same 219 pins and the same areas as the trial
+(``bc_sample[17]``: 0.1092 um2), and OpenROAD read the LEF back with an
+antenna model on the pin:
+
+.. code-block:: text
+
+   [INFO FLW-0960] gate areas written on 219 partition inputs
+
+     PIN bc_sample[17]
+       DIRECTION INPUT ;
+       ANTENNAMODEL OXIDE1 ;
+         ANTENNAGATEAREA 0.1092 LAYER Metal2 ;
+
+The metal inside the partition at each pin (``ANTENNAPARTIALMETALAREA``) is
+not written: at ``bc_sample[17]`` it was a 10 um Metal2 piece against the
+top's 128 um, and the top's repair keeps a ratio margin. The same commit sets
+``LATE_DIODE_LONG_NET = 600`` in the top's flow. Run 9 of ``make signoff``
+(``signoff_make.rst``) is the clean run of that commit.

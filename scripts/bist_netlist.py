@@ -68,7 +68,7 @@ def stuck_core(macro, address, bit, folder):
     return target, source
 
 
-def simulate(label, sources, folder, seed, jobs, timeout):
+def simulate(label, sources, folder, seed, jobs, timeout, opt_fast="-O1"):
     """Builds the bench with Verilator and runs it once, returning its lines that begin with BIST."""
     if os.path.isdir(folder):
         shutil.rmtree(folder)
@@ -79,7 +79,7 @@ def simulate(label, sources, folder, seed, jobs, timeout):
                "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique",
                "--top-module", "bist_netlist_tb", "--Mdir", objects, "-o", "bench",
                "--output-split", "20000", "--build-jobs", str(jobs),
-               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"] + sources
+               "-MAKEFLAGS", "OPT_FAST=%s OPT_SLOW=-O0 OPT_GLOBAL=-O1" % opt_fast] + sources
     code, text, build_seconds = netlist_sim.run(command, os.path.join(folder, "build.log"), timeout=timeout)
     if code != 0:
         return None, "verilator stopped (%s) after %.0f s, see %s" % (
@@ -120,6 +120,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2, help="compile jobs of each of the two builds")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each build and each run")
+    parser.add_argument("--opt-fast", default="-O1",
+                        help="compiler optimisation of the model's hot code; -O0 keeps a top's build within memory")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -221,8 +223,8 @@ def main():
 
     # both runs build side by side
     with concurrent.futures.ThreadPoolExecutor(2) as pool:
-        good_job = pool.submit(simulate, "good run", sources, os.path.join(args.out, "good"), args.seed, args.jobs, args.timeout)
-        stuck_job = pool.submit(simulate, "stuck run", stuck_sources, os.path.join(args.out, "stuck"), args.seed, args.jobs, args.timeout)
+        good_job = pool.submit(simulate, "good run", sources, os.path.join(args.out, "good"), args.seed, args.jobs, args.timeout, args.opt_fast)
+        stuck_job = pool.submit(simulate, "stuck run", stuck_sources, os.path.join(args.out, "stuck"), args.seed, args.jobs, args.timeout, args.opt_fast)
         good, good_message = good_job.result()
         stuck, stuck_message = stuck_job.result()
 

@@ -1,7 +1,12 @@
 #!/usr/bin/env python3
-"""Usage: check_top_floorplan.py PLACED.odb [--config flow/baeza_bpa/config.mk]"""
+"""Usage: check_top_floorplan.py [--floorplan] PLACED.odb [--config flow/baeza_bpa/config.mk]
+
+With --floorplan the database is the floorplan's, before the top's own chains
+are stitched at placement: chains 8 and 9, the flops on no chain and the scan
+enables are then not judged, and the check says so."""
 
 import re
+import sys
 
 from check_floorplan import (arguments, check_layers, check_outline, check_supply_pins, fail, faces, finish,
                              is_fixed, note, settings, signal_pins, um)
@@ -13,6 +18,10 @@ SIDE_MARGIN_UM = (55.0, 65.0)
 SOUTH_MARGIN_MIN_UM = 40.0
 MARGIN_TOLERANCE_UM = 0.5
 CHANNEL_MAX_UM = 30.0
+# the southern channel carries the 25 test nets and a reg_clk trunk upright,
+# and at 29.6 um one of its cells overflowed on Metal4 before the vertical
+# layers kept 15% there: a much narrower channel does not route
+CHANNEL_MIN_UM = 25.0
 SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 SRAM_END_TOLERANCE_UM = 1.0
 RANGE_BUFFER = re.compile(r"u_range_buffer\.")
@@ -61,8 +70,8 @@ def check_partitions(block, config):
     for row, west, east in (("north", north_west, north_east), ("south", south_west, south_east)):
         channel = um(block, east.xMin() - west.xMax())
         note(f"{row} channel {channel:.2f} um")
-        if not 0 < channel <= CHANNEL_MAX_UM:
-            fail(f"{row} channel is {channel:.2f} um, not above 0 and at most {CHANNEL_MAX_UM} um")
+        if not CHANNEL_MIN_UM <= channel <= CHANNEL_MAX_UM:
+            fail(f"{row} channel is {channel:.2f} um, not from {CHANNEL_MIN_UM} to {CHANNEL_MAX_UM} um")
 
     # margins against the flow's settings
     die = block.getDieArea()
@@ -235,7 +244,7 @@ def check_own_chain(block, chain, seen):
             fail(f"chain {chain} ends on or leaves through the synchronizer stage {inst.getName()}")
 
 
-def check_scan(block):
+def check_scan(block, stitched=True):
     seen = set()
     for chain in range(SCAN_CHAINS):
         port_out = block.findBTerm(f"scan_out[{chain}]")
@@ -243,7 +252,10 @@ def check_scan(block):
             fail(f"chain {chain} has no scan_out port")
             continue
         if chain >= len(PARTITIONS) * PARTITION_CHAINS:
-            check_own_chain(block, chain, seen)
+            if stitched:
+                check_own_chain(block, chain, seen)
+            else:
+                note(f"chain {chain}: not judged, the top's own chains are stitched at placement")
             continue
         name = PARTITIONS[chain // PARTITION_CHAINS]
         inner = chain % PARTITION_CHAINS
@@ -259,6 +271,9 @@ def check_scan(block):
     plain_flops = [inst.getName() for inst in block.getInsts() if re.match(r"sg13g2_df", inst.getMaster().getName())]
     if plain_flops:
         fail(f"{len(plain_flops)} flops are not scan flops, e.g. {plain_flops[0]}")
+    if not stitched:
+        note(f"{len(scan_flops)} scan flops: their chains and scan enables not judged before placement")
+        return
     missing = [inst.getName() for inst in scan_flops if inst.getName() not in seen]
     if missing:
         fail(f"{len(missing)} scan flops are on no chain, e.g. {missing[0]}")
@@ -269,6 +284,9 @@ def check_scan(block):
 
 
 def main():
+    stitched = "--floorplan" not in sys.argv
+    if not stitched:
+        sys.argv.remove("--floorplan")
     args, block = arguments("baeza_bpa")
     config = settings(args.config)
     check_outline(block, ASPECT, ASPECT_TOLERANCE)
@@ -278,7 +296,7 @@ def main():
         check_pins(block, *placed, config)
     check_taps(block, config)
     check_supply_pins(block)
-    check_scan(block)
+    check_scan(block, stitched)
     check_layers(config, TOP_ROUTING_LAYER)
     finish()
 

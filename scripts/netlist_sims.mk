@@ -4,6 +4,7 @@ PART_NETLIST ?= build/signoff/bpa_partition/layout/final.v
 TOP_NETLIST ?= build/signoff/baeza_bpa/layout/final.v
 NETLIST_SIMS ?= build/netlistsims
 BIST_JOBS ?= 2
+BIST_OPT_FAST ?= -O1
 
 .PHONY: check-bist selftest-bist
 
@@ -13,7 +14,7 @@ check-bist:
 	@mkdir -p $(NETLIST_SIMS)
 	@python3 scripts/bist_netlist.py $(PART_NETLIST) --jobs $(BIST_JOBS) --out $(NETLIST_SIMS)/bist_partition \
 	  --report $(NETLIST_SIMS)/bist_partition.rpt > $(NETLIST_SIMS)/bist_partition.log 2>&1; partition_status=$$?; \
-	python3 scripts/bist_netlist.py $(TOP_NETLIST) --block $(PART_NETLIST) --jobs $(BIST_JOBS) --out $(NETLIST_SIMS)/bist_top \
+	python3 scripts/bist_netlist.py $(TOP_NETLIST) --block $(PART_NETLIST) --jobs $(BIST_JOBS) --opt-fast=$(BIST_OPT_FAST) --out $(NETLIST_SIMS)/bist_top \
 	  --report $(NETLIST_SIMS)/bist_top.rpt > $(NETLIST_SIMS)/bist_top.log 2>&1; top_status=$$?; \
 	echo "== bpa_partition"; cat $(NETLIST_SIMS)/bist_partition.log; \
 	echo "== baeza_bpa"; cat $(NETLIST_SIMS)/bist_top.log; \
