@@ -52,7 +52,11 @@ The partition's abstract (``bpa_partition.lef``) is written from its routed
 database with ``write_abstract_lef -bloat_occupied_layers``, so every routing
 layer that the partition uses (Metal1 to Metal5 and TopMetal1) is blocked over
 its whole area, and the top reaches it only at its pins and its TopMetal1
-supply pins. Its Liberty views are written by ``write_timing_model`` from the
+supply pins. Each input pin then gets ``ANTENNAMODEL OXIDE1`` and an
+``ANTENNAGATEAREA`` on Metal2, the sum of the kit's gate areas of the inputs
+on the pin's net inside the partition, so that the top's router, its antenna
+repair and sign-off's antenna check count the gates behind the pin; the metal
+inside the partition at a pin is not stated. Its Liberty views are written by ``write_timing_model`` from the
 routed database and the flow's SPEF, one OpenROAD session a corner, with the
 clock propagated and without a driving cell on the clock port. The test
 controls are left free in them, so one view serves the top in every mode.
@@ -164,8 +168,8 @@ mean.
 Antennas
 --------
 
-The abstract (``baeza_bpa.lef``) states no antenna areas, so the SoC's router
-cannot see the gates behind the macro's pins. Each gate that an input port
+The top's abstract (``baeza_bpa.lef``) states no antenna areas, so the SoC's
+router cannot see the gates behind the macro's pins. Each gate that an input port
 drives therefore has an antenna diode beside it, and the SoC's wiring to an
 input port needs no diode for the macro's sake. The output ports are driven
 by the macro's own cells, whose diffusion the SoC's wiring meets as at any

@@ -63,3 +63,53 @@ then the top's placement, each about 13 minutes, one after the other, while
 the mutants end within the partition's placement. The top's global placement
 takes most of its stage, in the routability-driven passes. The run was not
 repeated on an idle machine.
+
+The top on its synthesized netlist
+----------------------------------
+
+The top's placement was the last 14 minutes of the critical path. CI now
+takes the top only to its floorplan (synthesis, floorplan with scan
+replacement, macros, pins and the power grid), judges that floorplan with
+``check_top_floorplan.py --floorplan``, which leaves out the top's own chains
+8 and 9 (stitched at placement) and says so, and runs ``signoff run --early``
+on the top's synthesized netlist, with the partition's placement-stage views.
+``signoff help early`` states that such a run judges no taps; the floorplan
+check judges the top's taps. ``make signoff`` still places, routes and judges
+the top whole. The floorplan mode was seen to fail on a copy of a floorplan
+with ``u_part0`` moved 20 um (north channel 9.59 um, and with the move the
+other way, the west margin and both western SRAMs).
+
+A clone of commit 711d69c with an empty ``build/`` and an empty ``HOME`` ran
+``.ci/run`` (``make -j2 ci``) from 12:15:35 to 12:34:08, while run 9 of
+``make signoff`` (eight flow threads, at the partition's placement and
+detailed route) and a Verilator build of the top's netlist ran on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - End
+   * - ``signoff run --only lock,design,bench,coverage,mutants``, top, then partition
+     - 12:29:44 (top mutants 479 s, partition mutants 362 s)
+   * - partition synthesis, floorplan and placement with its floorplan check, placement-stage views
+     - about 12:31
+   * - partition ``--early``
+     - 12:31:33
+   * - top synthesis and floorplan, the floorplan check
+     - 12:33:52
+   * - top ``--early`` on the synthesized netlist
+     - 12:34:08
+
+.. code-block:: text
+
+   check_floorplan: pass
+   N/A   placement    a netlist has no taps to judge
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  constrained  26 of 26 items passed, 15 s
+   PASS  exceptions   3 of 3 items passed, 16 s
+   PASS  sdc          33 of 33 items passed, 16 s
+   rc=0 seconds=1113
+
+The whole run took 18 min 33 s on a loaded machine, within the 20 minutes
+aimed at. The top's mutants (OPEN, the ``tool:`` row) and the partition's
+flow now end within a minute of each other.

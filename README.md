@@ -134,12 +134,14 @@ The test command, which `.ci/run` calls, is
 It runs the model's self-test and cycle estimate and `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, and beside them the
 partition through placement with its floorplan check, the partition's
-placement-stage timing views, the top placed on those views with its
-floorplan check, and `signoff run --early` on both placed levels. The top's
-placement rests on a partition view with an ideal clock and estimated wires,
-so its early figures are estimates. A clean clone took 33 min 54 s while a
-whole `make signoff` ran beside it (`runs/ci_time.rst`), against the 20
-minutes aimed at. Results go to `build/`.
+placement-stage timing views, `signoff run --early` on the placed partition,
+the top through its floorplan with its floorplan check (the top's own scan
+chains, stitched at placement, left out), and `signoff run --early` on the
+top's synthesized netlist. The top's early run rests on a partition view with
+an ideal clock and estimated wires, so its figures are estimates. A clean
+clone of commit 711d69c took 18 min 33 s while a whole `make signoff` ran
+beside it (`runs/ci_time.rst`), within the 20 minutes aimed at. Results go to
+`build/`.
 
 The main flow targets are listed below. Each stage reruns only when the
 content of its inputs changes.
