@@ -5,7 +5,7 @@ BIST and scan on the final netlists
 level's final netlist (sign-off's export), with the kit's SRAM models, and
 again with a copy of one model in which bit 13 of word 301 always stores a
 one. The partition's row is run 7's netlist (commit 3ab44cd, the closing
-run); the top's row is run 4's, as below.
+run); the top's row is run 7's, run once more after the fix below.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ run); the top's row is run 4's, as below.
      - 4 two-port
      - done after 10,247 cycles, fail low, held 50 cycles
      - fail rose after 1,122 cycles
-   * - ``baeza_bpa`` with four partitions, run 4
+   * - ``baeza_bpa`` with four partitions, run 7
      - 4 single-port, 16 two-port
      - done after 10,251 cycles, fail low, held 50 cycles
      - fail rose after 1,123 cycles
@@ -32,19 +32,35 @@ The partition's run 7 builds took 849 s and 933 s:
    stuck run: bist_done 1, bist_fail 1 after 10247 cycles, bist_fail rose after 1122 cycles
    BIST PASS
 
-The top's run on run 7's netlist did not end. Its two Verilator builds,
-started beside run 7's top sign-off and then beside the ``--release`` runs,
-had their compilers killed by the kernel for memory (15.7 GB each), and the
-good run's build stopped at the script's time-out:
+The top's first run on run 7's netlist did not end. Its two Verilator
+builds, started beside run 7's top sign-off and then beside the
+``--release`` runs, had their compilers killed by the kernel for memory
+(15.7 GB each), and the good run's build stopped at the script's time-out:
 
 .. code-block:: text
 
    FAIL verilator stopped (time-out) after 4054 s, see build/netlistsims/bist_top/good/build.log
    BIST FAIL
 
-So the memory BIST of the top stands on run 4's netlist, whose two builds
-took 3,426 s and 3,258 s with the machine to themselves; run 7's top netlist
-has not been simulated in ``mbist``. ``make
+The cause was Verilator's grouping: it joins its split C++ files into as
+many files as it has build jobs, so each of the top's two compilers took half
+of 505 MB of C++ at once. Compiling at ``-O0`` did not help (a compiler stood
+at 12.4 GB, still growing, when it was stopped). The script now asks for 32
+groups (``--output-groups 32``). Run again on run 7's top netlist, beside run
+9 of ``make signoff``, the largest process of the check peaked at 5.4 GB, and
+it passed in one hour:
+
+.. code-block:: text
+
+   good run: build 2785 s, simulation 806 s
+   good run: bist_done 1, bist_fail 0 after 10251 cycles
+   good run: result held for 50 of 50 cycles
+   stuck run: RM_IHPSG13_1P_core_behavioral_bm_bist.v (model of 4 RM_IHPSG13_1P_512x32_c2_bm_bist) stores bit 13 of word 301 as 1
+   stuck run: build 2647 s, simulation 816 s
+   stuck run: bist_done 1, bist_fail 1 after 10251 cycles, bist_fail rose after 1123 cycles
+   BIST PASS
+
+``make
 selftest-bist`` failed the check, as it must, on a missing netlist, on a
 netlist whose ``bist_done`` is left open, and on a stuck bit at word 600,
 which no read reaches.

@@ -78,7 +78,9 @@ def simulate(label, sources, folder, seed, jobs, timeout, opt_fast="-O1"):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
                "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique",
                "--top-module", "bist_netlist_tb", "--Mdir", objects, "-o", "bench",
-               "--output-split", "20000", "--build-jobs", str(jobs),
+               # Verilator joins the split files into as many groups as build
+               # jobs, and one group of a top's netlist took a compiler 15.7 GB
+               "--output-split", "20000", "--output-groups", "32", "--build-jobs", str(jobs),
                "-MAKEFLAGS", "OPT_FAST=%s OPT_SLOW=-O0 OPT_GLOBAL=-O1" % opt_fast] + sources
     code, text, build_seconds = netlist_sim.run(command, os.path.join(folder, "build.log"), timeout=timeout)
     if code != 0:
