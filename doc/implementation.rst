@@ -42,7 +42,7 @@ The design is larger than the 81,000 cells first planned (17,000 a partition
 and 13,000 in the top). The counts below are logic cells and flip-flops
 without buffers and ties, except for the placed count, which holds every cell
 but fill, decap and tap cells. The final figures are those of sign-off in run
-7 of ``make signoff`` (commit 3ab44cd).
+9 of ``make signoff`` (commit 4030718).
 
 .. list-table::
    :header-rows: 1
@@ -61,16 +61,17 @@ but fill, decap and tap cells. The final figures are those of sign-off in run
      - 13,000
      - 9,874
      - 15,230
-     - 24,290
+     - 25,897
    * - Four partitions and the top
      - 81,000
      - 95,886
      - 120,626
-     - 174,202
+     - 175,809
 
 The first synthesis was made on an earlier RTL, before the flow's scan
 flops. The planned size of the design is therefore about 121,000 logic cells,
-41,600 of them unique, and about 174,000 placed cells.
+41,600 of them unique, and about 176,000 placed cells (run 9's top holds 1,623 long-net antenna
+diodes, which run 7's did not).
 
 The partition routes signals on Metal1 to Metal5. Its grid uses Metal5 straps,
 which also cross the macros' Metal4 supply pins, and TopMetal1 straps over the

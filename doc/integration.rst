@@ -71,7 +71,8 @@ Pins
 
 Every signal pin lies on the die's edge, as the SoC's neighbours need it.
 Positions are pin centres from the southwest corner of the 4,573.92 by 3,046.68 um
-die, read from the routed top of run 7 of ``make signoff`` (commit 3ab44cd).
+die, read from the routed top of run 9 of ``make signoff`` (commit 4030718),
+the same as run 7's.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,7 @@ which the SoC's clock tree balances against the macro's clock pin latency.
      - test controller on the south edge
 
 The mean clock arrival at the port registers of the routed top, as sign-off
-measures it in ``func`` mode in run 7 of ``make signoff`` (commit 3ab44cd),
+measures it in ``func`` mode in run 9 of ``make signoff`` (commit 4030718),
 is given below.
 Sign-off counts the budgets from the register whose arrival lies nearest that
 mean.
@@ -156,14 +157,14 @@ mean.
      - ``clk``
      - ``reg_clk``
    * - slow, 1.08 V, 125 C
-     - 2.878 ns
-     - 3.020 ns
+     - 2.867 ns
+     - 3.019 ns
    * - typical, 1.20 V, 25 C
-     - 1.845 ns
+     - 1.836 ns
      - 1.915 ns
    * - fast, 1.32 V, -40 C
-     - 1.278 ns
-     - 1.322 ns
+     - 1.272 ns
+     - 1.323 ns
 
 Antennas
 --------
@@ -256,7 +257,7 @@ beside the top's results. Each chain ends in an AND gate with ``scan_en``, so
      - ``clk`` and ``reg_clk``, two lockup latches
      - the top's own flops, ending on the core reset synchronizer's second stage
 
-The lengths are those of the final netlists of run 7, as ``make check-scan``
+The lengths are those of the final netlists of run 9 (the same as run 7's), as ``make check-scan``
 read them. A pattern therefore
 takes 2,981 shift cycles, the length of the longest chain.
 

@@ -4,8 +4,10 @@ BIST and scan on the final netlists
 ``scripts/bist_netlist.py`` runs March C- from reset in ``mbist`` mode on each
 level's final netlist (sign-off's export), with the kit's SRAM models, and
 again with a copy of one model in which bit 13 of word 301 always stores a
-one. The partition's row is run 7's netlist (commit 3ab44cd, the closing
-run); the top's row is run 7's, run once more after the fix below.
+one. The rows are those of run 9 (commit 4030718, the closing run): the
+partition's exported netlist of run 9 is the same file as run 7's (equal
+checksums), so its row is run 7's simulation; the top's row is run 9's own
+netlist, simulated after the fix below.
 
 .. list-table::
    :header-rows: 1
@@ -14,11 +16,11 @@ run); the top's row is run 7's, run once more after the fix below.
      - Macros
      - Good run
      - Stuck bit
-   * - ``bpa_partition``, run 7
+   * - ``bpa_partition``, runs 7 and 9
      - 4 two-port
      - done after 10,247 cycles, fail low, held 50 cycles
      - fail rose after 1,122 cycles
-   * - ``baeza_bpa`` with four partitions, run 7
+   * - ``baeza_bpa`` with four partitions, run 9
      - 4 single-port, 16 two-port
      - done after 10,251 cycles, fail low, held 50 cycles
      - fail rose after 1,123 cycles
@@ -60,14 +62,26 @@ it passed in one hour:
    stuck run: bist_done 1, bist_fail 1 after 10251 cycles, bist_fail rose after 1123 cycles
    BIST PASS
 
+Run 9's top netlist, with run 9's partition netlist, passed the same way,
+beside run 9's top sign-off and strict antenna deck:
+
+.. code-block:: text
+
+   good run: build 2832 s, simulation 794 s
+   good run: bist_done 1, bist_fail 0 after 10251 cycles
+   good run: result held for 50 of 50 cycles
+   stuck run: build 2825 s, simulation 792 s
+   stuck run: bist_done 1, bist_fail 1 after 10251 cycles, bist_fail rose after 1123 cycles
+   BIST PASS
+
 ``make
 selftest-bist`` failed the check, as it must, on a missing netlist, on a
 netlist whose ``bist_done`` is left open, and on a stuck bit at word 600,
 which no read reaches.
 
-``make check-scan`` in run 7 shifted every chain of both final netlists at
-50 ns (3,181 clocks; 199 s for the partition, 1,134 s for the top), with the
-lengths and order of run 4:
+``make check-scan`` in run 9, as in run 7, shifted every chain of both final netlists at
+50 ns (3,181 clocks; in run 9 the simulations took 175 s for the partition
+and 1,041 s for the top), with the lengths and order of run 4:
 
 .. code-block:: text
 

@@ -1,8 +1,10 @@
-Power integrity, run 7
+Power integrity, run 9
 ======================
 
-Figures of run 7 of ``make signoff`` (commit 3ab44cd, the closing clean
-run). Power is taken over the peak window of the ``test=workload`` run,
+Figures of run 9 of ``make signoff`` (commit 4030718, the closing clean
+run). Every per-layer current density figure below equals run 7's (commit
+3ab44cd) to the printed digit; the top's power and drops moved in the last
+digit with run 9's long-net diodes. Power is taken over the peak window of the ``test=workload`` run,
 86,311 to 87,380 ns (``[power]`` ``from_ns`` and ``to_ns`` in each level's
 configuration, which the bench's ``peak_start_ns`` and ``peak_end_ns``
 figures confirm), in which partition 0 retires a column while every lane
@@ -26,22 +28,22 @@ at 1.25 times that power against 60% of the technology LEF's DC limit.
      - 0.6%
    * - ``baeza_bpa``, partitions joined at one node, five taps a rail
      - 380.6 mW
-     - 0.802%
+     - 0.801%
      - 0.496%
      - 1.0%
    * - flat, merged grids, five taps a rail (``check-flat-ir``)
-     - 380.65 mW in all (44.16 mW of the top)
+     - 380.60 mW in all (44.12 mW of the top)
      - 1.295%
-     - 1.033%
+     - 1.032%
      - 1.6% (the flow's own limit within the 2%)
 
 .. code-block:: text
 
-   drop/VDD pass 0.80183 % (at most 1), 9.62 mV at hold9738 (325.156, 1405.84)
-   drop/VSS pass 0.49575 % (at most 1), 5.95 mV at clkbuf_leaf_35_clk_own_2_0_0_X_regs (349.2, 1424.67)
-   workload power: top 44.16 mW, partition 84.12 mW a copy, 380.65 mW in all
+   drop/VDD pass 0.80142 % (at most 1), 9.62 mV at hold9738 (325.156, 1405.84)
+   drop/VSS pass 0.49592 % (at most 1), 5.95 mV at clkbuf_leaf_35_clk_own_2_0_0_X_regs (349.2, 1424.67)
+   workload power: top 44.12 mW, partition 84.12 mW a copy, 380.60 mW in all
    VDD worst drop 15.54 mV, 1.295% of 1.2 V, at (155.28, 1421.28) on Metal1 in top, clkbuf_3_0__f_clk_own_2_0_0_X_regs
-   VSS worst drop 12.39 mV, 1.033% of 1.2 V, at (2100.72, 1364.58) on Metal1 in top, clkbuf_leaf_62_clk_own_2_3_0_X
+   VSS worst drop 12.39 mV, 1.032% of 1.2 V, at (2100.72, 1364.58) on Metal1 in top, clkbuf_leaf_62_clk_own_2_3_0_X
 
 Worst current density of each layer in the flat solve, against the DC
 limit of the technology LEF (given in brackets, as the check prints it:
@@ -87,5 +89,5 @@ Metal1 rail of ``u_part3`` under the south VSS tap, is the closest to the
 60% bar, with 2.7 points to spare; run 4 read 57.5% there.
 
 ``runs/flat_ir_drop.png`` (``scripts/ir_map.py --flat-ir
-build/physchecks/flat_ir``) shows the flat drop of run 7, VDD left and VSS
+build/physchecks/flat_ir``) shows the flat drop of run 9, VDD left and VSS
 right, dark blue at none and red at 1.6%.

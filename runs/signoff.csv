@@ -5,20 +5,20 @@ baeza_bpa,bench_peak_end_ns,87380
 baeza_bpa,bench_peak_start_ns,86311
 baeza_bpa,bench_steady_end_ns,157626
 baeza_bpa,bench_steady_start_ns,20826
-baeza_bpa,cell_area_um2,403053
+baeza_bpa,cell_area_um2,411800
 baeza_bpa,core_area_um2,1.39007e+07
 baeza_bpa,die_area_um2,1.39353e+07
-baeza_bpa,excepted_endpoints,332
+baeza_bpa,excepted_endpoints,372
 baeza_bpa,exceptions,21
-baeza_bpa,hold_slack_ns,0.064982
+baeza_bpa,hold_slack_ns,0.062907
 baeza_bpa,max_delays_ns,8
 baeza_bpa,period_ns,8.474
-baeza_bpa,power_mw,380.647
-baeza_bpa,setup_slack_ns,0.467513
+baeza_bpa,power_mw,380.604
+baeza_bpa,setup_slack_ns,0.425566
 baeza_bpa,sustained_update_pct,96.9697
 baeza_bpa,synth_cells,16211
-baeza_bpa,timed_endpoints,21771
-baeza_bpa,wire_length_um,2.50268e+06
+baeza_bpa,timed_endpoints,21791
+baeza_bpa,wire_length_um,2.50591e+06
 bpa_partition,bench_chirp_cycles,704
 bpa_partition,bench_lanes,3
 bpa_partition,bench_peak_end_ns,87380

@@ -628,3 +628,157 @@ figures as run 7:
          fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent); ... [open: tool: sign-off's proofs stop at 20 s of CPU each ...
    PASS  ir           2 of 2 items passed, 3081 s
    PASS  lvs          11 of 11 items passed, 4070 s
+
+Run 9, the closing clean run of commit 4030718
+----------------------------------------------
+
+Commit 4030718 writes the gate area behind each partition input into the
+partition's abstract and gives the top long-net diodes over 600 um
+(``closure_trials.rst``). A fresh clone of it, with an empty ``build/``, ran
+``make -j2 signoff RECORD=1`` at eight flow threads from 12:04 to 16:11
+(4 h 7 min). A clean-clone CI run, two Verilator builds of the top's netlist
+and the partition's ``--release`` run shared the machine with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - End
+   * - partition flow to GDS and views
+     - done; the partition's ``6_final.def`` and exported netlist equal
+       run 7's (the same checksums); only its LEF changed (gate areas on
+       219 inputs)
+     - 13:27
+   * - ``signoff run`` of ``bpa_partition``
+     - SIGNOFF PASS, 29 checks; setup +0.193 ns, hold +0.103 ns, as run 7
+     - 13:42
+   * - top flow to GDS and views
+     - done; global route 14:08, detailed route with 0 violations and 0
+       antenna errors of the router's checker, ECO 14:28
+     - 14:37
+   * - ``signoff run`` of ``baeza_bpa``
+     - SIGNOFF OPEN, 29 checks passed, mutants open (the ``tool:`` row)
+     - 15:40
+   * - strict antenna deck, beside the top's sign-off
+     - FAIL, 2 gate shapes of one gate, 203.0
+     - 15:46
+   * - other own checks
+     - check-scan, check-xprop, check-flat-timing, check-clock-tree,
+       check-final-floorplan, check-trunk, check-current-density and
+       check-flat-ir PASS
+     - 16:11
+
+.. code-block:: text
+
+   bpa_partition            exit 0  SIGNOFF PASS bpa_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   baeza_bpa                exit 0  SIGNOFF OPEN baeza_bpa (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   check-antenna-strict     exit 2  CHECK antenna_strict FAIL: 2 gate shapes break the antenna rules, worst cumulative metal ratio 203.0
+   check-scan               exit 0  CHECK scan PASS
+   check-xprop              exit 0  CHECK xprop PASS
+   check-flat-timing        exit 0  CHECK flat_timing PASS
+   check-clock-tree         exit 0  CHECK clock_tree PASS
+   check-final-floorplan    exit 0  CHECK final_floorplan PASS
+   check-trunk              exit 0  CHECK trunk PASS
+   check-current-density    exit 0  CHECK current_density PASS
+   check-flat-ir            exit 0  CHECK flat_ir PASS
+
+The top's global route found the partition inputs' gates with the new
+abstract, and the late step added the long-net diodes:
+
+.. code-block:: text
+
+   [INFO FLW-0950] antenna diodes beside 872 partition inputs and 164 gates driven by partitions
+   [INFO GRT-0012] Found 116 antenna violations.
+   [INFO GRT-0012] Found 0 antenna violations.
+   [INFO FLW-0971] late antenna diodes beside 325 SRAM inputs on nets over 40 um
+   [INFO FLW-0972] late antenna diodes beside 1623 gates on 1420 nets over 600 um
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+Sign-off's antenna check passed with no note: run 7's note that the
+partition's LEF states no gate area is gone. The top's figures against run 7:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C 0.42557 ns (at least 0), u_reg_port.access_addr[7]$_DFFE_PP_/Q to u_reg_port.read_hold[12]$_SDFFCE_PN0P_/D
+   hold/func/fast_1p32V_m40C 0.069742 ns (at least 0), u_reg_port.held_addr[0]$_DFFE_PP_/Q to u_reg_port.u_core_ready_sync.stage1$_DFF_PN0_/SCD
+   hold/shift/fast_1p32V_m40C 0.062907 ns (at least 0), u_reg_port.ack_level$_DFFE_PN0P_/Q to u_reg_port.u_ack_sync.stage1$_DFF_PN1_/D
+   slew/func/typ_1p20V_25C pass 60.349 ps (at most 150), u_scroll_ctrl.snap_position[13]$_DFFE_PP_/CLK; 0 of 2632 pins over
+   slew/func/slow_1p08V_125C pass 0 pins over; worst u_range_buffer.g_macro[1].u_sram.u_macro/A_CLK 0.5422 ns (at most 0.5952)
+   drop/VDD pass 0.80142 % (at most 1), 9.62 mV at hold9738 (325.156, 1405.84)
+   drop/VSS pass 0.49592 % (at most 1), 5.95 mV at clkbuf_leaf_35_clk_own_2_0_0_X_regs (349.2, 1424.67)
+   FAIL all 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, top
+     - Run 7
+     - Run 9
+   * - setup, ``func``, slow
+     - +0.468 ns
+     - +0.426 ns
+   * - hold, ``func`` and ``shift``, fast
+     - +0.091 and +0.065 ns
+     - +0.070 and +0.063 ns
+   * - clock slew
+     - 56.2 ps
+     - 60.3 ps
+   * - placed cells, utilization
+     - 24,290, 75.75%
+     - 25,897, 75.81%
+   * - power at the peak window
+     - 380.6 mW
+     - 380.6 mW
+   * - static drop, VDD and VSS
+     - 0.802% and 0.496%
+     - 0.801% and 0.496%
+
+The 1,607 more placed cells are mostly the 1,623 long-net diodes. The flat
+checks on this run's exports:
+
+.. code-block:: text
+
+   slow_1p08V_125C setup: WNS 0.194 ns, TNS 0.000 ns, 0 failing endpoints
+   fast_1p32V_m40C hold: WNS 0.070 ns, TNS 0.000 ns, 0 failing endpoints
+   clk: insertion 3.265 ns at u_part3/u_crossbar/g_lane[2].u_queue/g_entry[3].stored[3]$_DFF_P_/CLK (limit 5.1 ns)
+   clk: skew 0.596 ns between u_part3/u_crossbar/g_lane[2].u_queue/g_entry[3].stored[3]$_DFF_P_/CLK and u_chirp_input.beat_data[49]$_DFFE_PP_/CLK (limit 0.7 ns)
+   reg_clk: insertion 3.247 ns, skew 0.425 ns
+   VDD worst drop 15.54 mV, 1.295% of 1.2 V, at (155.28, 1421.28) on Metal1 in top, clkbuf_3_0__f_clk_own_2_0_0_X_regs
+   VSS worst drop 12.39 mV, 1.032% of 1.2 V, at (2100.72, 1364.58) on Metal1 in top, clkbuf_leaf_62_clk_own_2_3_0_X
+   VSS worst strap on Metal1: 0.5728 mA/um, 57.3% of 1, at (3047.40, 57.56), 0.44 um wide, in u_part3
+
+The strict antenna deck no longer reads run 7's two gates (259.5 behind
+``u_part0``'s ``bc_sample[17]``, 200.1 at ``place8366``). It reads one new
+gate, in two shapes:
+
+.. code-block:: text
+
+   203.0  at (2281.16, 1407.17)  Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+   203.0  at (2281.16, 1409.14)  Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+
+This is input A of the top's hold delay cell ``hold10203``
+(``sg13g2_dlygate4sd3_1``) on ``u_scroll_ctrl.retire_waiting``. The flop
+that drives that net stands 152 um west of the cell. The net has no diode,
+because it is neither a port net nor an SRAM net and spans less than
+600 um. The ratio is 1.5% over the deck's 200. The row in ``tb/pending``
+gives the three fixes made so far and the next step.
+
+Release runs after run 9
+------------------------
+
+``signoff run --release`` ran on run 9's build, each level with its own
+``--out`` (``build/signoff_release/``). The partition's ran from 13:51 to
+14:05, beside run 9's top flow:
+
+.. code-block:: text
+
+   SIGNOFF PASS bpa_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   mutants all pass 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   mutants control pass 75 % (at least 70), 15 of 20 caught (0 others proved equivalent, 1 set aside)
+   coverage lines pass 99.301 % (at least 90), 568 of 572 covered
+   coverage branches pass 98.438 % (at least 90), 252 of 256 covered
+
+The top's release run started at 15:48, after run 9's top sign-off, beside
+run 9's own checks.

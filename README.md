@@ -10,7 +10,7 @@ of one hardened partition `bpa_partition` and 20 SRAMs.
 
 ![Routed top level](runs/baeza_bpa_route.png)
 
-The picture shows the routed top of run 7: the four partitions, the spine's
+The picture shows the routed top of run 9: the four partitions, the spine's
 cells between and around them, the two SRAMs at each end of the spine, the
 TopMetal2 straps with the five supply taps of each rail on the north and
 south edges, and in orange the clock trunk from the southwest corner with
@@ -18,64 +18,67 @@ its branches and the chain to the register pins on the east margin.
 
 ## Targets and results
 
-The figures come from run 7 of `make -j2 signoff RECORD=1`, the closing
-clean-clone run of commit 3ab44cd (`runs/signoff_make.rst`), unless a row
+The figures come from run 9 of `make -j2 signoff RECORD=1`, the closing
+clean-clone run of commit 4030718 (`runs/signoff_make.rst`), unless a row
 names another run. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 0.25 ns setup uncertainty, and hold at the fast corner (1.32 V, -40 C)
 with 50 ps, in every mode.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 118 MHz, partition | 8.474 ns | +0.193 ns setup slack, sign-off | run 7, 3ab44cd |
-| Core clock 118 MHz, top | 8.474 ns | +0.468 ns setup slack on the partition views, sign-off | run 7, 3ab44cd |
-| Core clock, flat over both levels | 8.474 ns | +0.194 ns (`make check-flat-timing`) | run 7, 3ab44cd |
-| Register clock 25 MHz, asynchronous | 40 ns | met in every mode; sign-off's crossings check passes | run 7, 3ab44cd |
-| Scan shift 20 MHz | 50 ns | +22.2 ns setup, +0.065 ns hold | run 7, 3ab44cd |
-| Hold, every mode, fast corner | 0 ns with 50 ps uncertainty | partition +0.103 ns; top +0.091 ns (`func`), +0.065 ns (`shift`); flat +0.089 ns | run 7, 3ab44cd |
-| Chirp input, magnitude output, register port budgets | 3.4 ns, 4.2 ns, 45% of 40 ns | met; sign-off's constrained and sdc checks pass at both levels | run 7, 3ab44cd |
-| Partition utilization at the start | 52% | 52.18% at the floorplan, 52.29% placed, 55.80% routed; outline 2,212.01 by 1,108.40 um (goal at most 2,460,000 um2: 2,451,803) | run 7, 3ab44cd |
-| Top outline | 3:2 rectangle, at most 13,950,000 um2 | 4,573.92 by 3,046.68 um (1.501:1), 13,935,271 um2 | run 7, 3ab44cd |
-| Channels between partitions | at most 30 um | 29.59 um north and south (`make check-final-floorplan`) | run 7, 3ab44cd |
-| Clock insertion, every flop and SRAM clock pin | at most 5.1 ns | 3.281 ns flat, the latest sink, slow corner (`make check-clock-tree`) | run 7, 3ab44cd |
-| Clock skew, every flop and SRAM clock pin | at most 0.7 ns | 0.601 ns flat; partition spread 0.159 ns from its pin (budget 0.25 ns) | run 7, 3ab44cd |
-| Clock slew | at most 150 ps | 56.2 ps at the top, 46.4 ps in the partition | run 7, 3ab44cd |
-| Clock trunks | twice the minimum width | met on every trunk segment (`make check-trunk`) | run 7, 3ab44cd |
-| Static IR drop at the peak workload's power | 2% per rail flat; shares 1.0% top, 0.6% partition | flat 1.295% VDD, 1.033% VSS; top 0.802%; partition 0.0293% | run 7, 3ab44cd |
-| Supply current density, every strap and via, at 1.25 times that power | under 60% of the LEF's DC limit | worst 57.3% (a Metal1 rail of `u_part3`, flat); partition Metal1 14.7%, top Metal1 29.7% | run 7, 3ab44cd |
-| Sustained update rate | at least 80% of 4 x LANES a cycle | 96.97% (704 cycles a chirp, LANES = 3) | bench run `test=workload`, run 7 |
-| Cells | about 81,000 and 20 SRAMs | 120,626 logic cells over all levels, 174,202 placed, 20 SRAMs | run 7, 3ab44cd |
-| Mutants, partition | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20; 26 and 15 on the main bench alone at `--release` | run 7 and its `--release`, 3ab44cd |
-| Mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 14 of 20 (open, a proof limit of the command) | run 7, 3ab44cd |
-| Line and branch coverage | 90% | partition 99.65% and 99.61%; top 99.67% and 99.10% | run 7, 3ab44cd |
-| DRC, kit's main rules | no marker | 0 at both levels | run 7, 3ab44cd |
-| LVS | pass | pass at both levels | run 7, 3ab44cd |
-| Strict antenna deck, top with partitions merged | ratio 200 | 2 gates over: 259.5 and 200.1, both on Metal2 (open) | run 7, `make check-antenna-strict` |
-| Power at the peak workload window | not a target | partition 84.1 mW, top 380.6 mW in all | run 7, 3ab44cd |
+| Core clock 118 MHz, partition | 8.474 ns | +0.193 ns setup slack, sign-off | run 9, 4030718 |
+| Core clock 118 MHz, top | 8.474 ns | +0.426 ns setup slack on the partition views, sign-off | run 9, 4030718 |
+| Core clock, flat over both levels | 8.474 ns | +0.194 ns (`make check-flat-timing`) | run 9, 4030718 |
+| Register clock 25 MHz, asynchronous | 40 ns | met in every mode; sign-off's crossings check passes | run 9, 4030718 |
+| Scan shift 20 MHz | 50 ns | +22.3 ns setup, +0.063 ns hold | run 9, 4030718 |
+| Hold, every mode, fast corner | 0 ns with 50 ps uncertainty | partition +0.103 ns; top +0.070 ns (`func`), +0.063 ns (`shift`); flat +0.070 ns | run 9, 4030718 |
+| Chirp input, magnitude output, register port budgets | 3.4 ns, 4.2 ns, 45% of 40 ns | met; sign-off's constrained and sdc checks pass at both levels | run 9, 4030718 |
+| Partition utilization at the start | 52% | 52.18% at the floorplan, 52.29% placed, 55.80% routed; outline 2,212.01 by 1,108.40 um (goal at most 2,460,000 um2: 2,451,803) | run 9, 4030718 |
+| Top outline | 3:2 rectangle, at most 13,950,000 um2 | 4,573.92 by 3,046.68 um (1.501:1), 13,935,271 um2 | run 9, 4030718 |
+| Channels between partitions | at most 30 um | 29.59 um north and south (`make check-final-floorplan`) | run 9, 4030718 |
+| Clock insertion, every flop and SRAM clock pin | at most 5.1 ns | 3.265 ns flat, the latest sink, slow corner (`make check-clock-tree`) | run 9, 4030718 |
+| Clock skew, every flop and SRAM clock pin | at most 0.7 ns | 0.596 ns flat; partition spread 0.159 ns from its pin (budget 0.25 ns) | run 9, 4030718 |
+| Clock slew | at most 150 ps | 60.3 ps at the top, 46.4 ps in the partition | run 9, 4030718 |
+| Clock trunks | twice the minimum width | met on every trunk segment (`make check-trunk`) | run 9, 4030718 |
+| Static IR drop at the peak workload's power | 2% per rail flat; shares 1.0% top, 0.6% partition | flat 1.295% VDD, 1.032% VSS; top 0.801%; partition 0.0293% | run 9, 4030718 |
+| Supply current density, every strap and via, at 1.25 times that power | under 60% of the LEF's DC limit | worst 57.3% (a Metal1 rail of `u_part3`, flat); partition Metal1 14.7%, top Metal1 29.7% | run 9, 4030718 |
+| Sustained update rate | at least 80% of 4 x LANES a cycle | 96.97% (704 cycles a chirp, LANES = 3) | bench run `test=workload`, run 9 |
+| Cells | about 81,000 and 20 SRAMs | 120,626 logic cells over all levels, 175,809 placed, 20 SRAMs | run 9, 4030718 |
+| Mutants, partition | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20; 26 and 15 on the main bench alone at `--release` | run 9 and its `--release`, 4030718 |
+| Mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 14 of 20 (open, a proof limit of the command) | run 9, 4030718 |
+| Line and branch coverage | 90% | partition 99.65% and 99.61%; top 99.67% and 99.10% | run 9, 4030718 |
+| DRC, kit's main rules | no marker | 0 at both levels | run 9, 4030718 |
+| LVS | pass | pass at both levels | run 9, 4030718 |
+| Strict antenna deck, top with partitions merged | ratio 200 | 1 gate over: 203.0, a top hold delay cell's input (open) | run 9, `make check-antenna-strict` |
+| Power at the peak workload window | not a target | partition 84.1 mW, top 380.6 mW in all | run 9, 4030718 |
 
 ## Status
 
 The design is not signed off. `bpa_partition` is: SIGNOFF PASS in runs 4 to
-7 with the same layout since run 6. `baeza_bpa` is SIGNOFF OPEN in run 7:
+9, with the same layout since run 6. `baeza_bpa` is SIGNOFF OPEN in run 9:
 every check passes but `mutants`, whose row in `tb/pending` starts with
-`tool:` (the command's proofs stop at 20 s of CPU whatever the patience).
-Of the project's own checks, all pass in run 7 but the strict antenna deck,
-which reads two gates over its ratio at the top with the partitions merged.
-The kit's main antenna rules, which sign-off runs, pass.
+`tool:` (the command's proofs stop at 20 s of CPU whatever the patience; a
+third run of the mutants at patience 15 showed the same limit). Of the project's own checks,
+all pass in run 9 but the strict antenna deck, which reads one gate at
+203.0 against its ratio of 200 at the top with the partitions merged; the
+kit's main antenna rules, which sign-off runs, pass, and sign-off's antenna
+check now sees the partition's inputs through the gate areas in its
+abstract.
 
-Closed in run 7: the top's electrical limits, clock slew, shift-mode hold,
-flat skew and flat timing, the top's DRC and LVS on the present flow, the
-3:2 outline, the peak-window power, IR drop and current density at both
-levels and flat, and every floorplan, trunk, scan and four-state check.
+Closed in run 9: the strict antenna deck's two gates of run 7 (259.5 behind
+a partition pin, 200.1 on a long top net). Closed in run 7 and held in run
+9: the top's electrical limits, clock slew, shift-mode hold, flat skew and
+flat timing, the top's DRC and LVS, the 3:2 outline, the peak-window power,
+IR drop and current density at both levels and flat, and every floorplan,
+trunk, scan and four-state check. The memory BIST of run 9's top netlist
+passes (`runs/netlist_sims.rst`). CI on a clean clone took 18 min 33 s
+(`runs/ci_time.rst`).
 
-Release 1.0 is not marked. After run 7, `signoff run --release` on the
+Release 1.0 is not marked. After run 9, `signoff run --release` on the
 partition gave SIGNOFF PASS (30 checks; 26 of 30 and 15 of 20 mutants, lines
-99.30% and branches 98.44% on the main bench alone), and on the top it
-failed `mutants`, the check that the `tool:` row holds open in the runs
-that are not a release, and passed every other check that had ended when
-this was written; its DRC had not (`runs/signoff_make.rst`). The release's second
-clean run of `make signoff` has not been made: run 8, a second clone beside
-run 7, reproduced the partition's sign-off and the top's layout exactly,
-and its top's sign-off was killed for memory. The top is not signed off.
+99.30% and branches 98.44% on the main bench alone); the top's release run
+is recorded in `runs/signoff_make.rst`. The release's second clean run of
+`make signoff` has not been made.
 
 ## Open items
 
@@ -86,7 +89,7 @@ is the kit's extra DRC rules, which sign-off leaves out here.
 | Item | Figure | Next step |
 |---|---|---|
 | Top mutants | 23 of 30 and 14 of 20 (26 and 14 needed) | a fault of the command's proof limit (`tool:` row); better tests for the survivors where the specification allows them. No own check stands in: the row gives for each survivor why no port shows it, by reasoning and, for 7 and 18, a search with the cycle model, which is not a proof |
-| Strict antenna deck at the top | 259.5 at the hold delay cell behind `u_part0`'s pin `bc_sample[17]`, 200.1 at the spine buffer `place8366` | gate areas in the partition's LEF, so that the router's checker sees the partition's inputs, and long-net diodes at the top; a rebuild of the top |
+| Strict antenna deck at the top | 203.0 at the input of the top's hold delay cell `hold10203` on `u_scroll_ctrl.retire_waiting`, a 152 um net without a diode | a diode beside each hold delay cell's input, or long-net diodes from a shorter span; a rebuild of the top from global route |
 | Kit's extra DRC rules on the top | not run to the end | a run of several hours of `--only drc` with them on, alone on the machine |
 | Flat current density | 57.3% of the limit on a Metal1 rail of `u_part3` | met, with 2.7 points to spare |
 
@@ -151,7 +154,7 @@ content of its inputs changes.
 | `make gds-partition` | the partition routed, with its GDS, netlist and parasitics |
 | `make abstract-partition` | the partition's LEF and one Liberty view per corner, each in its own session, from the routed database |
 | `make gds-top` | the top routed with the partitions' views, the ECO stage on the routed top when `TOP_ECO = 1` (off, see `runs/closure_trials.rst`), its GDS with the partitions merged, and its own views |
-| `make -j2 signoff` | both levels to GDS, `signoff run` on each level in `func`, `shift` and `mbist` (the partition's beside the top's flow), the strict antenna deck beside the top's run, then the other own checks; `RECORD=1` renews `runs/signoff.csv`. From an empty `build/` run 7 took 4 h 21 min, the top's sign-off 67 minutes of it |
+| `make -j2 signoff` | both levels to GDS, `signoff run` on each level in `func`, `shift` and `mbist` (the partition's beside the top's flow), the strict antenna deck beside the top's run, then the other own checks; `RECORD=1` renews `runs/signoff.csv`. From an empty `build/` run 9 took 4 h 7 min, the top's sign-off 63 minutes of it |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/`, listed in its `MANIFEST.txt`, after the stages and sign-off runs that they need (see `doc/integration.rst`) |
 | `make check-bist` | memory BIST on the final netlists of both levels, and a run with a stuck SRAM bit that must raise `bist_fail` |
 | `make selftest-scan selftest-xprop selftest-bist phys-selftests selftest-antenna-strict selftest-handoff` | each own check run on a damaged input, passing only when the check fails |
