@@ -782,3 +782,9 @@ Release runs after run 9
 
 The top's release run started at 15:48, after run 9's top sign-off, beside
 run 9's own checks.
+
+``make handoff HANDOFF_DEPS=`` in run 9's clone (the views collected from
+that build without running its stage rules, since the top's release run was
+reading the databases) found both sign-off reports made from the present
+GDS and wrote 26 views (``HANDOFF PASS: 26 views listed in
+build/handoff/MANIFEST.txt``) in 3 s.
