@@ -780,8 +780,29 @@ Release runs after run 9
    coverage lines pass 99.301 % (at least 90), 568 of 572 covered
    coverage branches pass 98.438 % (at least 90), 252 of 256 covered
 
-The top's release run started at 15:48, after run 9's top sign-off, beside
-run 9's own checks.
+The top's first release run went from 15:48 to 16:49, after run 9's top
+sign-off, beside run 9's own checks. It ended SIGNOFF FAIL on two checks:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1262 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent); ... [open: tool: sign-off's proofs stop at 20 s of CPU each ...
+   PASS  lvs          11 of 11 items passed, 2556 s
+   PASS  drc          3 of 3 items passed, 3675 s
+   FAIL  record       20 of 22 items passed, 0 s
+         fail cell_area_um2: 4.118e+05, recorded as 4.0305e+05 (within 8.06e+03)
+         fail excepted_endpoints: 372, recorded as 332 (within 0.02)
+   SIGNOFF FAIL baeza_bpa (not signed off): 29 passed; failed: mutants, record; not applicable: frozen, rebuilt, faults
+
+``mutants`` is the ``tool:`` row, shown beside the failure. ``record``
+failed because the clone's ``runs/signoff.csv`` no longer held run 9's
+figures when the run read it: run 9's ``RECORD=1`` had written them there,
+and a ``git checkout`` in that clone during the release run (to take in
+the new pictures) put back the committed file, which then held run 7's
+figures. This was an error in how the run was handled, not a fault of the
+design. The file with run 9's figures is committed, and the top's release
+run was started again at 17:02 in the same clone at commit 42bba98, whose
+flow, constraints, RTL and sign-off configuration are those of 4030718.
 
 ``make handoff HANDOFF_DEPS=`` in run 9's clone (the views collected from
 that build without running its stage rules, since the top's release run was
