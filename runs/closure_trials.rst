@@ -490,3 +490,37 @@ not written: at ``bc_sample[17]`` it was a 10 um Metal2 piece against the
 top's 128 um, and the top's repair keeps a ratio margin. The same commit sets
 ``LATE_DIODE_LONG_NET = 600`` in the top's flow. Run 9 of ``make signoff``
 (``signoff_make.rst``) is the clean run of that commit.
+
+Diodes beside the hold repair's delay cells
+-------------------------------------------
+
+Run 9's strict deck read 203.0 at the input of ``hold10203``, a delay cell
+that global route's hold repair adds after the router's antenna model has
+judged the net, on a net of about 165 um with no diode. Of the top's 554
+delay cells, 132 sit on nets whose pins span over 100 um. A scratch build on
+a copy of run 9's build (not committed) added a class to
+``flow/common/late_diodes.tcl``: a diode beside each ``sg13g2_dlygate*`` cell
+whose input net spans over ``LATE_DIODE_HOLD_NET`` um, set to 100 at the top.
+Only the top's global route and the stages after it ran again (16:32 to
+17:07):
+
+.. code-block:: text
+
+   [INFO FLW-0972] late antenna diodes beside 1623 gates on 1420 nets over 600 um
+   [INFO FLW-0974] late antenna diodes beside 121 of 554 delay cells on nets over 100 um
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The flow's final estimate of setup slack fell from 0.87 to 0.76 ns. The strict
+deck on that GDS (17:07 to 18:16) no longer read ``hold10203``. It read one
+other gate, in two shapes:
+
+.. code-block:: text
+
+   200.9  at (3546.03, 1422.37)  Ant.b_Metal2, Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+   CHECK antenna_strict FAIL: 2 gate shapes break the antenna rules, worst cumulative metal ratio 200.9
+
+It is an input of the top's ``_20096_`` (``sg13g2_nand4_1``), whose input
+nets have two or three pins each. No class of nets covers it. The build was
+not signed off, so its figures are estimates. The change was not committed,
+because the release's second clean run must rebuild run 9's layout.

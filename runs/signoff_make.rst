@@ -809,3 +809,18 @@ that build without running its stage rules, since the top's release run was
 reading the databases) found both sign-off reports made from the present
 GDS and wrote 26 views (``HANDOFF PASS: 26 views listed in
 build/handoff/MANIFEST.txt``) in 3 s.
+
+The top's release run again, from 17:02 to 18:16, with the clone's run table
+holding run 9's figures:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 993 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent); ... [open: tool: sign-off's proofs stop at 20 s of CPU each ...
+   PASS  lvs          11 of 11 items passed, 2484 s
+   PASS  drc          3 of 3 items passed, 3836 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL baeza_bpa (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+At a release the ``tool:`` row does not hold ``mutants`` open, so the top's
+release verdict is FAIL on that check alone. Every other check passed.

@@ -76,12 +76,13 @@ passes (`runs/netlist_sims.rst`). CI on a clean clone took 18 min 33 s
 
 Release 1.0 is not marked. After run 9, `signoff run --release` on the
 partition gave SIGNOFF PASS (30 checks; 26 of 30 and 15 of 20 mutants, lines
-99.30% and branches 98.44% on the main bench alone). The top's first
-release run failed `mutants` (the `tool:` row) and `record`, the latter
-because its clone's run table had been put back to run 7's figures during
-the run; it passed every other check, DRC and LVS among them
-(`runs/signoff_make.rst`), and it was started again. The release's second
-clean run of `make signoff` has not been made.
+99.30% and branches 98.44% on the main bench alone). On the top it gave
+SIGNOFF FAIL on `mutants` alone (23 of 30, the check that the `tool:` row
+holds open in the runs that are not a release), and 30 checks passed, DRC
+and LVS among them (`runs/signoff_make.rst`; a first attempt also failed
+`record`, because its clone's run table had been put back to run 7's figures
+during the run). The release's second clean run of `make signoff` has not
+been made, so 1.0 is not marked and no tag is set.
 
 ## Open items
 
