@@ -147,7 +147,9 @@ Counts of the limits in ``mutants/proofs/*.cmd`` of each run:
 cause.
 
 A second run at patience 15 on signoff 1.6d gave the same counts and the same
-seven survivors in 446 s.
+seven survivors in 446 s. A third (495 s) and a fourth (413 s, ``build/mut_p15d``), each on
+signoff 1.6d, gave the same counts (51 at ``--cpu=20``, 15 at ``--cpu=30``)
+and the same seven survivors.
 
 Antenna ratio margin
 --------------------
