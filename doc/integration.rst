@@ -18,6 +18,11 @@ netlists, SPEF and SDC always come from a sign-off of the GDS beside them.
 level's sign-off verdict. The target fails, and writes nothing, when any
 input is missing.
 
+The views of release 1.0 (commit 9a816fd, tag ``v1.0``) come from run 10 of
+``make signoff``, whose final databases of both levels have the checksums of
+run 9's; the figures below that name run 9 hold for them
+(``runs/signoff_make.rst``).
+
 .. list-table::
    :header-rows: 1
 

@@ -153,6 +153,15 @@ standard cells and macros over the core.
      - 0
      - 0 and 0, main rules of the kit's deck
      - 55.80% and 75.81% with the partitions as macros
+   * - :doc:`signoff_make`, run 10 (release 1.0)
+     - both
+     - GDS and sign-off at both levels; own checks
+     - +0.193 and +0.426 (sign-off)
+     - 0.000
+     - +0.103 and +0.063 (sign-off, shift)
+     - 0
+     - 0 and 0, main rules of the kit's deck
+     - 55.80% and 75.81% with the partitions as macros
 
 Slack in the later rows is read with the built tree and extracted
 parasitics. The partition's figures are sign-off's (``signoff run``, every

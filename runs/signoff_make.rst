@@ -824,3 +824,76 @@ holding run 9's figures:
 
 At a release the ``tool:`` row does not hold ``mutants`` open, so the top's
 release verdict is FAIL on that check alone. Every other check passed.
+
+Run 10, the release's clean run of commit 9a816fd
+-------------------------------------------------
+
+A fresh clone of commit 9a816fd, with an empty ``build/``, ran ``make -j2
+signoff RECORD=1`` at eight flow threads from 18:35 to 22:22 (3 h 47 min).
+Its flow, constraints, RTL and sign-off configuration are those of run 9's
+commit 4030718; the commits between changed CI, the top floorplan check's
+``--floorplan`` mode, the netlist BIST's build and the records. A run of the
+top's mutants alone (``--only mutants``, 413 s) shared the machine in its
+first minutes; nothing else did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - partition flow to GDS and views
+     - done; ``6_final.def`` and ``6_final.v`` have run 9's checksums
+       (``0c2b04ea...`` and ``e63ecdbf...``)
+   * - ``signoff run`` of ``bpa_partition``
+     - SIGNOFF PASS, 29 checks
+   * - top flow to GDS and views
+     - done; ``6_final.odb``, ``6_final.def`` and ``6_final.v`` have run 9's
+       checksums (``07001e32...``, ``5c0eb96a...``, ``4bdf3945...``)
+   * - ``signoff run`` of ``baeza_bpa``
+     - SIGNOFF OPEN, 29 checks passed, mutants open (the ``tool:`` row)
+   * - strict antenna deck
+     - FAIL, 2 gate shapes of one gate, 203.0, as run 9
+   * - other own checks
+     - check-scan, check-xprop, check-flat-timing, check-clock-tree,
+       check-final-floorplan, check-trunk, check-current-density and
+       check-flat-ir PASS
+
+.. code-block:: text
+
+   bpa_partition            exit 0  SIGNOFF PASS bpa_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   baeza_bpa                exit 0  SIGNOFF OPEN baeza_bpa (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   check-antenna-strict     exit 2  CHECK antenna_strict FAIL: 2 gate shapes break the antenna rules, worst cumulative metal ratio 203.0
+   check-scan               exit 0  CHECK scan PASS
+   check-xprop              exit 0  CHECK xprop PASS
+   check-flat-timing        exit 0  CHECK flat_timing PASS
+   check-clock-tree         exit 0  CHECK clock_tree PASS
+   check-final-floorplan    exit 0  CHECK final_floorplan PASS
+   check-trunk              exit 0  CHECK trunk PASS
+   check-current-density    exit 0  CHECK current_density PASS
+   check-flat-ir            exit 0  CHECK flat_ir PASS
+
+Comparison with run 9 and the README. Every figure of both levels'
+``report.json`` is equal to run 9's but ``rtl_simulation_s`` (9.48 and
+8.66 s in run 9, 8.69 and 9.50 s here), the wall time of the RTL
+simulation, which no target reads. The logs of the own checks, with lines
+that hold times and paths left out, are equal to run 9's line for line; the
+sign-off logs differ only in the order of their notes. ``RECORD=1`` wrote
+``runs/signoff.csv`` with no change against the committed file. Some of the
+figures, as this run gave them:
+
+.. code-block:: text
+
+   bpa_partition  setup_slack_ns 0.193464  hold_slack_ns 0.103153  placed_cells 37478
+                  utilisation_pct 55.805  power_mw 84.121  ir_drop_pct 0.02925
+   baeza_bpa      setup_slack_ns 0.425566  hold_slack_ns 0.062907  placed_cells 25897
+                  utilisation_pct 75.808  power_mw 380.604  ir_drop_pct 0.80142
+                  clock_slew_ps 60.349  excepted_endpoints 372  all_levels_cells 120626
+                  die_width_um 4573.92  die_height_um 3046.68
+
+The README's figures, which name run 9, therefore hold for this run. The
+release is marked 1.0 at commit 9a816fd, tagged ``v1.0``. The design is not
+signed off: the top stays SIGNOFF OPEN on the mutants' ``tool:`` row, and the
+strict antenna deck reads one gate at 203.0.
+
+``make handoff HANDOFF_DEPS=`` in this run's clone wrote the 26 views
+(``HANDOFF PASS: 26 views listed in build/handoff/MANIFEST.txt``).

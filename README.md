@@ -20,7 +20,8 @@ its branches and the chain to the register pins on the east margin.
 
 The figures come from run 9 of `make -j2 signoff RECORD=1`, the closing
 clean-clone run of commit 4030718 (`runs/signoff_make.rst`), unless a row
-names another run. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+names another run. Run 10, the clean run of release 1.0 (commit 9a816fd),
+gave every sign-off figure in this table again. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 0.25 ns setup uncertainty, and hold at the fast corner (1.32 V, -40 C)
 with 50 ps, in every mode.
 
@@ -55,7 +56,7 @@ with 50 ps, in every mode.
 ## Status
 
 The design is not signed off. `bpa_partition` is: SIGNOFF PASS in runs 4 to
-9, with the same layout since run 6. `baeza_bpa` is SIGNOFF OPEN in run 9:
+10, with the same layout since run 6. `baeza_bpa` is SIGNOFF OPEN in runs 9 and 10:
 every check passes but `mutants`, whose row in `tb/pending` starts with
 `tool:` (the command's proofs stop at 20 s of CPU whatever the patience; a
 fourth run of the mutants at patience 15 showed the same limit). Of the project's own checks,
@@ -74,15 +75,26 @@ trunk, scan and four-state check. The memory BIST of run 9's top netlist
 passes (`runs/netlist_sims.rst`). CI on a clean clone took 18 min 33 s
 (`runs/ci_time.rst`).
 
-Release 1.0 is not marked. After run 9, `signoff run --release` on the
-partition gave SIGNOFF PASS (30 checks; 26 of 30 and 15 of 20 mutants, lines
-99.30% and branches 98.44% on the main bench alone). On the top it gave
-SIGNOFF FAIL on `mutants` alone (23 of 30, the check that the `tool:` row
-holds open in the runs that are not a release), and 30 checks passed, DRC
-and LVS among them (`runs/signoff_make.rst`; a first attempt also failed
-`record`, because its clone's run table had been put back to run 7's figures
-during the run). The release's second clean run of `make signoff` has not
-been made, so 1.0 is not marked and no tag is set.
+Release 1.0 is commit 9a816fd, tagged `v1.0`. Its clean run, run 10 of
+`make -j2 signoff RECORD=1` from a fresh clone with an empty `build/`
+(`runs/signoff_make.rst`), rebuilt both levels to the same databases as
+run 9 (equal checksums of the final DEF, netlist and top database) and gave
+every sign-off figure of both levels equal to run 9's, so the figures above
+stand for the release; only the RTL simulation's wall time differed. Its
+verdicts are those of run 9: `bpa_partition` SIGNOFF PASS, `baeza_bpa`
+SIGNOFF OPEN on the mutants' `tool:` row, and every own check passing but
+the strict antenna deck at 203.0. Later commits change only records and the wording of the
+mutants' row in `tb/pending`.
+
+After run 9, `signoff run --release` on the partition gave SIGNOFF PASS (30
+checks; 26 of 30 and 15 of 20 mutants, lines 99.30% and branches 98.44% on
+the main bench alone). On the top it gave SIGNOFF FAIL on `mutants` alone
+(23 of 30, the check that the `tool:` row holds open in the runs that are
+not a release), and 30 checks passed, DRC and LVS among them
+(`runs/signoff_make.rst`; a first attempt also failed `record`, because its
+clone's run table had been put back to run 7's figures during the run).
+
+Release 1.0 is therefore not signed off. The open items are listed below.
 
 ## Open items
 
