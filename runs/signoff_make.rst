@@ -897,3 +897,23 @@ strict antenna deck reads one gate at 203.0.
 
 ``make handoff HANDOFF_DEPS=`` in this run's clone wrote the 26 views
 (``HANDOFF PASS: 26 views listed in build/handoff/MANIFEST.txt``).
+
+``signoff run --release`` then ran on this run's build, each level with its
+own ``--out`` (``build/signoff_release/``), side by side from 22:23: the
+partition's to 22:42, the top's to 23:26. Both gave what they gave after
+run 9:
+
+.. code-block:: text
+
+   SIGNOFF PASS bpa_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   mutants all pass 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   mutants control pass 75 % (at least 70), 15 of 20 caught (0 others proved equivalent, 1 set aside)
+   coverage lines pass 99.301 % (at least 90), 568 of 572 covered
+   coverage branches pass 98.438 % (at least 90), 252 of 256 covered
+
+   FAIL  mutants      1 of 2 items passed, 1372 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+   PASS  lvs          11 of 11 items passed, 2635 s
+   PASS  drc          3 of 3 items passed, 3736 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL baeza_bpa (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults

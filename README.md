@@ -94,6 +94,10 @@ not a release), and 30 checks passed, DRC and LVS among them
 (`runs/signoff_make.rst`; a first attempt also failed `record`, because its
 clone's run table had been put back to run 7's figures during the run).
 
+`signoff run --release` on run 10's build gave the same: SIGNOFF PASS on the
+partition, and on the top SIGNOFF FAIL on `mutants` alone with 30 checks
+passed.
+
 Release 1.0 is therefore not signed off. The open items are listed below.
 
 ## Open items
