@@ -59,7 +59,7 @@ The design is not signed off. `bpa_partition` is: SIGNOFF PASS in runs 4 to
 10, with the same layout since run 6. `baeza_bpa` is SIGNOFF OPEN in runs 9 and 10:
 every check passes but `mutants`, whose row in `tb/pending` starts with
 `tool:` (the command's proofs stop at 20 s of CPU whatever the patience; a
-fourth run of the mutants at patience 15 showed the same limit). Of the project's own checks,
+fifth run of the mutants at patience 15 showed the same limit). Of the project's own checks,
 all pass in run 9 but the strict antenna deck, which reads one gate at
 203.0 against its ratio of 200 at the top with the partitions merged; the
 kit's main antenna rules, which sign-off runs, pass, and sign-off's antenna
