@@ -153,6 +153,21 @@ counts (51 at ``--cpu=20``, 15 at ``--cpu=30``) and the same seven survivors
 (5, 7, 10, 18, 23, 24 and 28 of all; 93, 94, 98, 101, 103 and 109 of
 control).
 
+Assertions in the mutants' runs
+-------------------------------
+
+The mutants' runs of ``build/mut_p15e`` build the bench with the dut taken
+from ``mutants/mutated.v``, one flat module that Yosys writes from the RTL
+with the mutant switches (``+signoff_mutant=N``). The RTL has 14 ``assert``
+statements in 7 files; ``mutated.v`` has none, nor have ``nets.v`` and the
+bench's ``models.sv`` (``grep -c assert``: 0, 0, 0). The RTL's own files are
+compiled beside it only under a renamed top that the bench does not
+instantiate. So an assertion added to the RTL, such as the immediate clear
+of ``square_valid`` (survivor 5) or ``bist_fail`` (survivor 23) by ``rst_n``,
+is not in the design that a mutant changes and cannot fail a mutant's run,
+as ``signoff help function`` describes the mutants (the RTL as Yosys reads
+it, without delays or assertions). No such assertion was added.
+
 Antenna ratio margin
 --------------------
 
