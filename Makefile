@@ -33,6 +33,7 @@ endif
 -include scripts/sim_checks.mk
 -include scripts/phys_checks.mk
 -include scripts/antenna_checks.mk
+-include scripts/drc_checks.mk
 -include scripts/handoff.mk
 -include scripts/netlist_sims.mk
 
@@ -46,7 +47,7 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
 SIGNOFF_FLAGS = $(if $(RECORD),--record)
 OWN_CHECKS = check-scan check-xprop check-flat-timing check-clock-tree check-final-floorplan check-trunk check-current-density \
-  check-flat-ir check-antenna-strict
+  check-flat-ir check-antenna-strict check-drc-markers
 
 define signoff_step
 	@mkdir -p $(SIGNOFF_STATUS)

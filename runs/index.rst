@@ -162,6 +162,15 @@ standard cells and macros over the core.
      - 0
      - 0 and 0, main rules of the kit's deck
      - 55.80% and 75.81% with the partitions as macros
+   * - :doc:`extra_drc`, the kit's extra DRC rules on run 10's GDS
+     - both
+     - ``signoff run --only drc`` with ``extra_rules = true``
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - partition 0 (pass); top: one M3.d marker of the checked layout, two deck runs not ended
+     - not read
 
 Slack in the later rows is read with the built tree and extracted
 parasitics. The partition's figures are sign-off's (``signoff run``, every

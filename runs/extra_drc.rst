@@ -1,0 +1,111 @@
+The kit's extra DRC rules on release 1.0
+========================================
+
+``make signoff`` judges DRC by the kit's main rules only (``extra_rules =
+false``), as ``signoff run --release`` does for a design of over 10,000
+cells. These runs took the extra rules to the GDS of release 1.0: run 10's
+build of commit 9a816fd (``runs/signoff_make.rst``), in its clean clone,
+with both layouts unchanged (SHA-256 of the top's merged ``6_final.gds``
+starts e3f04d77, the partition's 20a2327d). Each run used a copy of the
+level's configuration, outside the repository, with ``extra_rules = true``
+and ``patience = 10``, and ran ``signoff run --only drc`` with its own
+``--out``. The two ran side by side from 00:56; before that the top's run
+shared the machine with a mutants run and a clean-clone CI run.
+
+Partition
+---------
+
+``build/drc_extra_part``, started 00:56, ended 03:52 (179 min 35 s):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10772 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+All nine deck runs (front, back, wells, extra0 to extra5) ended with no
+marker. The last to end were extra0 (02:37) and extra4 (03:52).
+
+Top
+---
+
+``build/drc_extra_top``, started 23:57 the evening before. Sign-off first
+held the GDS to the database (about 20 minutes), then started the nine deck
+runs on its checked layout (``drc/checked.gds``). By 03:56, seven had ended
+(front 01:43, back 01:52, wells 01:50, extra1 01:32, extra2 00:40, extra3
+01:06, extra5 01:18) and extra0 and extra4 were still running, each at 3 h
+36 min of CPU; the run went on.
+
+The seven that ended gave one marker, in extra5:
+
+.. code-block:: text
+
+   Rule M3.d: 1 error(s)
+   category 'M3.d', cell baeza_bpa
+   polygon: (842.31,1906.725;842.31,1906.925;842.88,1906.925;842.88,1906.725)
+
+M3.d is the minimum Metal3 area, 0.144 um2; the marker's piece is 0.57 by
+0.20 um, 0.114 um2. It lies 0.74 um inside the south edge of ``u_part0``
+(placed at (60.00, 1905.985), orientation N), at (782.31, 0.74) in the
+partition's own coordinates.
+
+Cause: the checked layout, not the layout
+-----------------------------------------
+
+The same place was read in three layouts with KLayout's Python module
+(``$PYTHON_EXE``), merging every Metal3 shape that touches the marker:
+
+.. code-block:: text
+
+   top's merged 6_final.gds   (842.31,1906.72;843.025,1906.93)  0.1459 um2
+   partition's 6_final.gds    (782.31,0.735;783.025,0.945)      0.1459 um2
+   sign-off's checked.gds     (842.31,1906.725;842.88,1906.925) 0.1140 um2
+
+In both GDS files the piece ends on the Metal3 landing pads of a Via2 and a
+Via3 cell (``VIA_Via2_YX`` and ``VIA_Via3_XY``, 0.29 by 0.20 um), and the
+merged piece is 0.1459 um2, over the rule's 0.144. The checked layout that
+sign-off writes holds each partition copy only as the partition's Metal2 and
+Metal3 shapes near its edge: inside ``u_part0``'s outline it has 660 Metal2
+and 106 Metal3 shapes, and no Via1, Via2 or Via3 shape at all, nor any via
+cell. Without the via's pad the piece reads 0.114 um2, and the deck flags
+it. The partition's own run of the same rules, on the same partition GDS,
+has no marker. An earlier run of these rules on an older top (run 1's
+routing, ``runs/signoff_make.rst``) gave one M3.d marker of the same size
+(0.114 um2) 0.8 um inside ``u_part1``'s south edge, which fits the same
+cause; that layout was not read again.
+
+The marker is therefore a fault of the layout that the command checks, not
+of the design, and its row in ``tb/pending`` starts with ``tool:``.
+
+Own check in its place
+----------------------
+
+``make check-drc-markers`` (``scripts/check_drc_markers.py``) reads each
+minimum-area marker listed in ``tests/cases/top_extra_drc_markers.txt`` and
+merges, in the top's merged GDS with every via cell, the shapes of the
+marker's layer that touch it; it fails where a merged piece is under the
+minimum, where no metal lies under a marker, and on any line that it cannot
+read. On run 10's GDS:
+
+.. code-block:: text
+
+   PASS M3.d at (842.310, 1906.725; 842.880, 1906.925): merged piece (842.31,1906.72;843.025,1906.93) of 0.1459 um2, at least 0.144
+   CHECK drc_markers PASS: 1 marker(s), each at or over its minimum area in .../6_final.gds
+
+The script run on sign-off's ``checked.gds`` fails, as it should:
+
+.. code-block:: text
+
+   FAIL M3.d at (842.310, 1906.725; 842.880, 1906.925): merged piece (842.31,1906.725;842.88,1906.925) of 0.1140 um2, at least 0.144
+   CHECK drc_markers FAIL: 1 of 1 marker(s) under the minimum area in .../checked.gds
+
+``make selftest-drc-markers`` passes only if the check fails without a GDS,
+on a line that it cannot read, and on a copy of the marker's surroundings
+without the via cells (as the checked layout holds them); it passed on run
+10's GDS. The check reads only the markers listed; it is no DRC of its own.
+
+Not run
+-------
+
+- The kit's density rules (``density = false``); the flow draws no metal
+  fill.

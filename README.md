@@ -83,8 +83,10 @@ every sign-off figure of both levels equal to run 9's, so the figures above
 stand for the release; only the RTL simulation's wall time differed. Its
 verdicts are those of run 9: `bpa_partition` SIGNOFF PASS, `baeza_bpa`
 SIGNOFF OPEN on the mutants' `tool:` row, and every own check passing but
-the strict antenna deck at 203.0. Later commits change only records and the wording of the
-mutants' row in `tb/pending`.
+the strict antenna deck at 203.0. Later commits change records and the rows
+of `tb/pending`, and add the own check `make check-drc-markers` to the list
+that `make signoff` runs (`runs/extra_drc.rst`; it passes on run 10's GDS);
+no input of the design or the flow has changed.
 
 After run 9, `signoff run --release` on the partition gave SIGNOFF PASS (30
 checks; 26 of 30 and 15 of 20 mutants, lines 99.30% and branches 98.44% on
@@ -103,20 +105,27 @@ Release 1.0 is therefore not signed off. The open items are listed below.
 ## Open items
 
 Open items stand in `tb/pending` with their figures. Rows keyed by a make
-target are misses of the project's own checks, and the row `drc-extra-rules`
-is the kit's extra DRC rules, which sign-off leaves out here.
+target are misses of the project's own checks, and the rows `drc-extra-rules`
+and `drc-extra-m3d` are the kit's extra DRC rules, which sign-off leaves out
+here.
 
 | Item | Figure | Next step |
 |---|---|---|
 | Top mutants | 23 of 30 and 14 of 20 (26 and 14 needed) | a fault of the command's proof limit (`tool:` row); better tests for the survivors where the specification allows them. No own check stands in: the row gives for each survivor why no port shows it, by reasoning and, for 7 and 18, a search with the cycle model, which is not a proof |
 | Strict antenna deck at the top | 203.0 at the input of the top's hold delay cell `hold10203` on `u_scroll_ctrl.retire_waiting`, a 152 um net without a diode | a diode beside each hold delay cell's input, or long-net diodes from a shorter span; a rebuild of the top from global route |
-| Kit's extra DRC rules on the top | not run to the end | a run of several hours of `--only drc` with them on, alone on the machine |
+| Kit's extra DRC rules on the top | release 1.0: seven of nine deck runs ended, one marker; extra0 and extra4 not ended after 3 h 39 min (`runs/extra_drc.rst`) | a longer run of `--only drc` with them on, alone on the machine |
+| Extra rule M3.d at the top | 0.114 um2 on sign-off's checked layout, 0.1459 um2 (at least 0.144) in the merged GDS; the checked layout leaves out the partition's via cells (`tool:` row) | none in the design; `make check-drc-markers` stands in and passes |
 | Flat current density | 57.3% of the limit on a Metal1 rail of `u_part3` | met, with 2.7 points to spare |
 
 Sign-off judges DRC by the kit's main rules only (`extra_rules = false` in
-both configurations), as a release of over 10,000 cells does. The extra rules
-passed on the partition's GDS of commit 8ed300f, in a run of `--only drc`
-with them turned on, and have not run to their end on the top. The kit's
+both configurations), as a release of over 10,000 cells does. On the GDS of
+release 1.0, a run of `--only drc` with the extra rules turned on passed on
+the partition (no marker, 10,772 s). On the top, seven of the nine deck runs
+ended, with one marker, M3.d, that comes from sign-off's checked layout
+leaving out the partition's via cells (the `tool:` row; `make
+check-drc-markers` measures the piece at 0.1459 um2 in the merged GDS, over
+the rule's 0.144); the other two had not ended after 3 h 39 min
+(`runs/extra_drc.rst`). The kit's
 density rules are not run, and the flow draws no metal fill.
 
 ## RTL freeze
@@ -177,4 +186,4 @@ content of its inputs changes.
 | `make -j2 signoff` | both levels to GDS, `signoff run` on each level in `func`, `shift` and `mbist` (the partition's beside the top's flow), the strict antenna deck beside the top's run, then the other own checks; `RECORD=1` renews `runs/signoff.csv`. From an empty `build/` run 9 took 4 h 7 min, the top's sign-off 63 minutes of it |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/`, listed in its `MANIFEST.txt`, after the stages and sign-off runs that they need (see `doc/integration.rst`) |
 | `make check-bist` | memory BIST on the final netlists of both levels, and a run with a stuck SRAM bit that must raise `bist_fail` |
-| `make selftest-scan selftest-xprop selftest-bist phys-selftests selftest-antenna-strict selftest-handoff` | each own check run on a damaged input, passing only when the check fails |
+| `make selftest-scan selftest-xprop selftest-bist phys-selftests selftest-antenna-strict selftest-drc-markers selftest-handoff` | each own check run on a damaged input, passing only when the check fails |
