@@ -34,7 +34,10 @@ held the GDS to the database (about 20 minutes), then started the nine deck
 runs on its checked layout (``drc/checked.gds``). By 03:56, seven had ended
 (front 01:43, back 01:52, wells 01:50, extra1 01:32, extra2 00:40, extra3
 01:06, extra5 01:18) and extra0 and extra4 were still running, each at 3 h
-36 min of CPU; the run went on.
+36 min of CPU. At 05:08, when this record was written, both were still
+running at 4 h 51 min (287 min of CPU each), with no other output; the run
+was left going until the session stopped it, so these two deck runs have no
+result.
 
 The seven that ended gave one marker, in extra5:
 

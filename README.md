@@ -113,7 +113,7 @@ here.
 |---|---|---|
 | Top mutants | 23 of 30 and 14 of 20 (26 and 14 needed) | a fault of the command's proof limit (`tool:` row); better tests for the survivors where the specification allows them. No own check stands in: the row gives for each survivor why no port shows it, by reasoning and, for 7 and 18, a search with the cycle model, which is not a proof |
 | Strict antenna deck at the top | 203.0 at the input of the top's hold delay cell `hold10203` on `u_scroll_ctrl.retire_waiting`, a 152 um net without a diode | a diode beside each hold delay cell's input, or long-net diodes from a shorter span; a rebuild of the top from global route |
-| Kit's extra DRC rules on the top | release 1.0: seven of nine deck runs ended, one marker; extra0 and extra4 not ended after 3 h 39 min (`runs/extra_drc.rst`) | a longer run of `--only drc` with them on, alone on the machine |
+| Kit's extra DRC rules on the top | release 1.0: seven of nine deck runs ended, one marker; extra0 and extra4 not ended after 4 h 51 min (`runs/extra_drc.rst`) | a longer run of `--only drc` with them on, alone on the machine |
 | Extra rule M3.d at the top | 0.114 um2 on sign-off's checked layout, 0.1459 um2 (at least 0.144) in the merged GDS; the checked layout leaves out the partition's via cells (`tool:` row) | none in the design; `make check-drc-markers` stands in and passes |
 | Flat current density | 57.3% of the limit on a Metal1 rail of `u_part3` | met, with 2.7 points to spare |
 
@@ -124,7 +124,7 @@ the partition (no marker, 10,772 s). On the top, seven of the nine deck runs
 ended, with one marker, M3.d, that comes from sign-off's checked layout
 leaving out the partition's via cells (the `tool:` row; `make
 check-drc-markers` measures the piece at 0.1459 um2 in the merged GDS, over
-the rule's 0.144); the other two had not ended after 3 h 39 min
+the rule's 0.144); the other two had not ended after 4 h 51 min
 (`runs/extra_drc.rst`). The kit's
 density rules are not run, and the flow draws no metal fill.
 
