@@ -47,7 +47,7 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
 SIGNOFF_FLAGS = $(if $(RECORD),--record)
 OWN_CHECKS = check-scan check-xprop check-flat-timing check-clock-tree check-final-floorplan check-trunk check-current-density \
-  check-flat-ir check-antenna-strict check-drc-markers
+  check-flat-ir check-antenna-strict check-drc-markers check-reg-port-reset
 
 define signoff_step
 	@mkdir -p $(SIGNOFF_STATUS)
@@ -94,7 +94,8 @@ signoff-own: signoff-levels signoff-antenna
 signoff-summary: signoff-own
 	@cat $(SIGNOFF_STATUS)/*.rc | grep -qv '^0$$' && { echo "sign-off: some steps failed (see $(SIGNOFF_STATUS))"; exit 1; } || echo "sign-off: every step passed"
 
-# continuous integration: models, bench, mutants, the partition through
+# continuous integration: models, bench, mutants, the register port's reset
+# bench with its self-test, the partition through
 # placement, the top placed on the placed partition's views, and the early
 # sign-off of both placed levels. The top's placement rests on views with an
 # ideal clock and estimated wires, so its figures are estimates.
@@ -110,6 +111,7 @@ ci-verify:
 	python3 model/cycle_estimate.py --lanes $(LANES) --sqrt-depth 13
 	signoff run signoff/baeza_bpa.toml --only lock,design,bench,coverage,mutants --out $(CI)/baeza_bpa
 	signoff run signoff/bpa_partition.toml --only lock,design,bench,coverage,mutants --out $(CI)/bpa_partition
+	$(MAKE) --no-print-directory check-reg-port-reset selftest-reg-port-reset
 
 # The partition is placed, and its placement-stage views (ideal clock, wires
 # estimated) stand in for the routed partition at the top. The top is taken

@@ -234,7 +234,9 @@ The port uses a four-phase handshake on ``reg_clk``. The master raises
 edge at which it first sees ``reg_req`` high with ``reg_ack`` low, and holds
 them until the handshake has returned to idle. The access is carried out on
 ``clk`` from those registers. An access takes about four ``reg_clk`` cycles
-from request to acknowledge.
+from request to acknowledge. At the rated clocks ``reg_ack`` rises at the
+fourth ``reg_clk`` edge after ``reg_req`` rises, and falls at the third
+``reg_clk`` edge after ``reg_req`` falls.
 
 Registers
 ---------
@@ -425,7 +427,10 @@ After ``rst_n`` is released the block clears every bank, which takes 512
 ``clk`` cycles. ``STATUS.READY`` then rises, and chirps and scrolls are taken
 from then on. No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` and ``m_axis_tvalid`` are low, and ``reg_ack`` does not rise. The register port takes ``rst_n`` through a
-synchronizer of its own on ``reg_clk`` for this.
+synchronizer of its own on ``reg_clk`` for this, and only the ``reg_ack``
+register samples that synchronizer. An access that meets the assertion of
+``rst_n`` is therefore either acknowledged and not carried out again, or not
+acknowledged and carried out once more after the release.
 
 Partition ports
 ---------------

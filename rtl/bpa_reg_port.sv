@@ -48,7 +48,12 @@ module bpa_reg_port (
   assign capture = reg_req && !reg_ack && !request && !ack_seen;
 
   // no acknowledge while the core is in reset: an access that the core carried
-  // out just before its reset stays requested and is done again after it
+  // out just before its reset stays requested and is done again after it.
+  // rst_n is asserted at any moment against reg_clk, so reg_ack is the one
+  // register that samples core_ready: the request flag clears from reg_ack,
+  // and the read data load without a term on the reset. An access that meets
+  // the assertion is either acknowledged and not repeated, or not acknowledged
+  // and carried out once more after the release.
   logic core_ready;
 
   bpa_reset_sync u_core_ready_sync (
@@ -74,15 +79,18 @@ module bpa_reg_port (
     end else begin
       if (capture) begin
         request <= 1'b1;
-      end else if (ack_seen && core_ready) begin
+      end else if (reg_ack) begin
         request <= 1'b0;
       end
 
       if (request && ack_seen && core_ready) begin
         reg_ack <= 1'b1;
-        reg_rdata <= read_hold;
       end else if (!reg_req && !ack_seen) begin
         reg_ack <= 1'b0;
+      end
+
+      if (request && ack_seen && !reg_ack) begin
+        reg_rdata <= read_hold;
       end
     end
   end

@@ -71,3 +71,19 @@ selftest-xprop:
 	$(call expect_failure,xprop_missing,python3 scripts/xprop_reset.py $(SELFTEST)/absent.v \
 	  --out $(SELFTEST)/xprop_missing --report $(SELFTEST)/xprop_missing.rpt,FAIL missing input file)
 	@echo "CHECK selftest-xprop PASS"
+
+# Register port against a core reset asserted at the acknowledging reg_clk
+# edge, on the top's RTL (tb/reg_port_reset_tb.sv). Its self-test runs the
+# bench on tests/cases/bpa_reg_port_split_decision.sv, a port in which three
+# registers sample the core reset, and expects the bench to fail.
+.PHONY: check-reg-port-reset selftest-reg-port-reset
+
+check-reg-port-reset:
+	python3 scripts/reg_port_reset.py --out $(SIM_CHECKS)/reg_port_reset
+
+selftest-reg-port-reset:
+	$(call expect_failure,reg_port_split,python3 scripts/reg_port_reset.py \
+	  --port tests/cases/bpa_reg_port_split_decision.sv --out $(SELFTEST)/reg_port_split,repeated after its acknowledge)
+	$(call expect_failure,reg_port_missing,python3 scripts/reg_port_reset.py \
+	  --port $(SELFTEST)/absent.sv --out $(SELFTEST)/reg_port_missing,missing input file)
+	@echo "CHECK selftest-reg-port-reset PASS"

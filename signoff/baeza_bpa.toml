@@ -81,7 +81,7 @@ reason = "asserted asynchronously and released through the reg_clk reset synchro
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_reg_port.u_core_ready_sync.stage1", "u_reg_port.u_core_ready_sync.stage2"]
-reason = "asserted asynchronously and released through the clk reset synchronizer, and through a reg_clk one for the register port's acknowledge"
+reason = "asserted asynchronously and released through the clk reset synchronizer, and through a reg_clk one in the register port; there reg_ack is the one register that samples that synchronizer, the request flag clears from reg_ack and the read data load without it, so an access that meets the assertion is either acknowledged and not repeated, or not acknowledged and carried out once more after the release (tb/reg_port_reset_tb.sv)"
 
 [[crossing]]
 scheme = "qualified"
