@@ -27,7 +27,8 @@ First review
      - Each bank grants the oldest step first and round-robin only among lanes
        of one step.
      - bench run ``test=workload`` (704 cycles a chirp at three lanes, limit
-       853); ``model/cycle_estimate.py`` at three geometries (716 nominal)
+       853); ``model/cycle_estimate.py`` at three geometries (716 at
+       ``R0 = Y0 = 700``, P = 1)
    * - DR2
      - At P = 2 and 4, arbiters that see only queue heads can apply two
        updates to one pixel out of sample order. With a pixel at 32,700 and
@@ -157,8 +158,10 @@ Second review
        written.
      - breaks function
      - Address, write enable and data are held in ``reg_clk`` registers without
-       reset, loaded only while the port is idle. The minimum ``reg_rst_n``
-       length covers the handshake's return to idle.
+       reset, loaded only while the port is idle. The port's acknowledge
+       synchronizer resets to one, so after ``reg_rst_n`` the port captures no
+       request until the ``clk`` side has dropped any acknowledge from before
+       the reset.
      - bench run ``test=reset_sweep`` (each reset swept over a transfer). The
        sweep also showed ``reg_ack`` rising in the first cycles of a core
        reset, which was fixed by taking ``rst_n`` into the port through its own

@@ -73,9 +73,11 @@ flops. The planned size of the design is therefore about 121,000 logic cells,
 41,600 of them unique, and about 176,000 placed cells (run 9's top holds 1,623 long-net antenna
 diodes, which run 7's did not).
 
-The partition routes signals on Metal1 to Metal5. Its grid uses Metal5 straps,
-which also cross the macros' Metal4 supply pins, and TopMetal1 straps over the
-whole height, which are the partition's supply pins.
+The partition routes signals on Metal1 to Metal5. Its grid joins the Metal1
+rails to TopMetal1 straps over the whole height, which are the partition's
+supply pins. Metal5 straps lie only over the four bank macros, where they
+cross the macros' Metal4 supply pins and join the TopMetal1 straps. Elsewhere
+Metal5 is left to signals.
 
 Top floorplan
 -------------
@@ -102,10 +104,10 @@ the partition rows and the south and north margins leave, in whole rows.
      - 41.6 + 1,108.4 + 756.0 + 1,108.4 + 32.3
      - 3,046.68 um
 
-The aspect ratio is 1.501 and the die area 13,935,213 um2, within the
+The aspect ratio is 1.501 and the die area 13,935,271 um2, within the
 specification's 13,950,000 um2. Whole rows allow the ratio to lie up to one
 row (0.002) from 3:2, which the top's floorplan check holds. The channels are
-29.8 um.
+29.59 um wide in the final layout.
 
 The spine holds the top's logic from west to east in data-flow order: chirp
 input and range-profile macros, rotator, broadcast and scroll control, then

@@ -293,10 +293,10 @@ partition through both of their ports.
    ``scan_en`` low.
 #. Release ``rst_n`` and run ``clk`` at up to 118 MHz. ``reg_clk`` and
    ``reg_rst_n`` are not used.
-#. ``bist_done`` rises 10,251 ``clk`` cycles after the release (final netlist of
-   run 4).
-   ``bist_fail`` is high with it if any read of any macro differed, and both
-   hold until the next reset.
+#. ``bist_done`` is high from the 10,250th rising ``clk`` edge after the
+   ``rst_n`` release, and is first sampled high at the 10,251st. ``bist_fail``
+   is high with it if any read of any macro differed, and both hold until the
+   next reset.
 #. Return to ``func`` by asserting ``rst_n`` and setting ``bist_mode`` low.
 
 ``make check-scan`` shifts every chain of both final netlists at the shift

@@ -211,8 +211,10 @@ expected starts such a discard and counts as one drop. A dropped packet changes 
 scroll, and its header does not count for automatic scrolling.
 
 ``s_axis_tready`` is low while ``rst_n`` is asserted, until the start-up clear
-is done, while ``CTRL.ENABLE`` is low, and while both range-profile buffers
-hold chirps that have not been fully broadcast.
+is done, while ``CTRL.ENABLE`` is low, while both range-profile buffers hold
+chirps whose window the rotator has not read in full, and in the cycle after
+each sample beat that it takes into a buffer, while that beat's second sample
+is written. It is high otherwise.
 
 Magnitude output
 ----------------
@@ -227,24 +229,30 @@ Register port
 -------------
 
 The port uses a four-phase handshake on ``reg_clk``. The master raises
-``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, waits for
-``reg_ack``, takes ``reg_rdata`` on a read, drops ``reg_req``, and waits for
-``reg_ack`` to fall before the next request. The block captures ``reg_we``,
-``reg_addr`` and ``reg_wdata`` in registers without reset on the ``reg_clk``
-edge at which it first sees ``reg_req`` high with ``reg_ack`` low, and holds
-them until the handshake has returned to idle. The access is carried out on
-``clk`` from those registers. An access takes about four ``reg_clk`` cycles
-from request to acknowledge. At the rated clocks ``reg_ack`` rises at the
-fourth ``reg_clk`` edge after ``reg_req`` rises, and falls at the third
-``reg_clk`` edge after ``reg_req`` falls.
+``reg_req`` and holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable until
+``reg_ack`` rises. It takes ``reg_rdata`` on a read, drops ``reg_req``, and
+waits for ``reg_ack`` to fall before the next request. The block captures
+``reg_we``, ``reg_addr`` and ``reg_wdata`` in registers without reset at the
+first ``reg_clk`` edge at which it sees ``reg_req`` high while the port is
+idle, and holds them until the handshake has returned to idle. The port is
+idle when ``reg_ack`` is low and the ``clk`` side has withdrawn the
+acknowledge of the previous access. The access is carried out on ``clk`` from
+the held registers.
+
+An access raised at least four ``reg_clk`` cycles and four ``clk`` cycles
+after either reset is released takes four ``reg_clk`` cycles from request to
+acknowledge at the rated clocks. ``reg_ack`` then rises at the fourth
+``reg_clk`` edge after ``reg_req`` rises, and falls at the third ``reg_clk``
+edge after ``reg_req`` falls. At other clock ratios ``reg_ack`` rises at most
+four ``reg_clk`` cycles and four ``clk`` cycles after ``reg_req``.
 
 Registers
 ---------
 
 Addresses are word addresses. Reads of unused addresses return zero, and
-writes to them are ignored. No register has writable bits above bit 25, so
-``reg_wdata[31:26]`` is ignored. ``SNAP`` marks the registers copied into the
-active set by a ``COMMIT`` write.
+writes to them are ignored. Bits outside the listed fields read as zero and
+ignore writes. ``SNAP`` marks the registers copied into the active set by a
+``COMMIT`` write.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +277,9 @@ active set by a ``COMMIT`` write.
      - RO
      - 0
      - 0 ``READY`` start-up clear done, 1 ``SCATTER`` a chirp is in progress,
-       2 ``RETIRE`` a retire is in progress, 3 ``BIST_DONE``, 4 ``BIST_FAIL``
+       2 ``RETIRE`` from the start of the chirp that takes a scroll until the
+       retire's last clear, including the wait for 64 free output words,
+       3 ``BIST_DONE``, 4 ``BIST_FAIL``
    * - 0x03
      - ``IRQ_STATUS``
      - RW1C
@@ -310,7 +320,7 @@ active set by a ``COMMIT`` write.
      - ``RETIRES``
      - RO
      - 0
-     - 15:0 retired columns
+     - 15:0 retired columns, counted when ``RETIRED`` is set
    * - 0x10
      - ``R0``
      - RW, SNAP
@@ -350,9 +360,11 @@ active set by a ``COMMIT`` write.
      - ``COMMIT``
      - WO
      -
-     - a write copies the ``SNAP`` registers to the active set
+     - a write copies the ``SNAP`` registers to the active set, and reads
+       return zero
 
 Reads of ``R0`` to ``DPHI`` return the written values, not the active set.
+``BASE``, ``CHIRPS``, ``DROPS`` and ``RETIRES`` wrap at 16 bits.
 ``reg_irq`` is high while any bit is set in both ``IRQ_STATUS`` and
 ``IRQ_ENABLE``, and follows them by up to three ``reg_clk`` cycles.
 
@@ -404,33 +416,51 @@ synchronizers are bypassed.
      - Clears
      - Seen by the other domain
    * - ``rst_n``
-     - 200 ns, and at least 24 ``clk`` cycles
+     - the longer of 24 ``clk`` cycles and 5 ``reg_clk`` cycles (203.4 ns at
+       the rated clocks)
      - every ``clk`` register, the register file, pending scrolls, the
        chirp and output buffers, then every bank (512 ``clk`` cycles after
        release)
-     - ``reg_ack`` does not rise while ``rst_n`` is asserted; a request that
+     - ``reg_ack`` does not rise while ``rst_n`` is asserted. A request that
        is still high after the release is carried out then, against the reset
-       register values, even if it was carried out just before the reset
+       register values, even if it was carried out just before the reset.
    * - ``reg_rst_n``
-     - 160 ns (4 ``reg_clk`` cycles)
-     - the port's request, acknowledge and read data registers
-     - nothing; an access already seen on ``clk`` completes from the held
-       address and data, and its acknowledge is not passed on
+     - 4 ``reg_clk`` cycles (160 ns at 25 MHz)
+     - the port's request, acknowledge and read data registers, and its
+       interrupt synchronizer. ``reg_irq`` is low while ``reg_rst_n`` is
+       asserted, and follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` again from the
+       fourth ``reg_clk`` edge after the release.
+     - Nothing. An access already seen on ``clk`` completes from the held
+       address and data, and its acknowledge is not passed on. A request that
+       is still high after the release is carried out then, even if it was
+       carried out before the reset.
 
 The minimum ``rst_n`` length covers the round trip of ``reg_ack`` through both
 synchronizers, so at the release the request is either still high (the
 access is carried out once more, after the reset) or has fallen (the access is
-not repeated). The minimum ``reg_rst_n`` length lets the ``clk`` side see the
-request fall and drop its acknowledge before the port leaves reset.
+not repeated). The port's acknowledge synchronizer resets to one, so after
+``reg_rst_n`` the port captures no request until the ``clk`` side has dropped
+any acknowledge from before the reset.
 
 After ``rst_n`` is released the block clears every bank, which takes 512
-``clk`` cycles. ``STATUS.READY`` then rises, and chirps and scrolls are taken
-from then on. No port accepts a transfer while the logic behind it is in reset:
+``clk`` cycles. ``STATUS.READY`` rises at the 520th rising ``clk`` edge after
+the release, and ``s_axis_tready`` rises with it if ``CTRL.ENABLE`` is set, so
+the first beat can be taken at the 521st. Registers can be accessed during the
+clear. A ``SCROLL`` write during the clear is counted and waits for the first
+chirp. No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` and ``m_axis_tvalid`` are low, and ``reg_ack`` does not rise. The register port takes ``rst_n`` through a
 synchronizer of its own on ``reg_clk`` for this, and only the ``reg_ack``
 register samples that synchronizer. An access that meets the assertion of
 ``rst_n`` is therefore either acknowledged and not carried out again, or not
 acknowledged and carried out once more after the release.
+
+Clocks
+------
+
+``clk`` and ``reg_clk`` may each run at any frequency up to the rated one, in
+any ratio to each other, with the minimum reset lengths given above.
+``reg_clk`` may stop at any time outside ``shift`` mode. The register port and
+``reg_irq`` then hold, and the rest of the block runs on.
 
 Partition ports
 ---------------

@@ -53,6 +53,12 @@ with 50 ps, in every mode.
 | Strict antenna deck, top with partitions merged | ratio 200 | 1 gate over: 203.0, a top hold delay cell's input (open) | run 9, `make check-antenna-strict` |
 | Power at the peak workload window | not a target | partition 84.1 mW, top 380.6 mW in all | run 9, 4030718 |
 
+The sustained update rate comes from the testbench's workload run, whose
+geometry is not the nominal one (Baeza-BPA specification, Sizing). Its chirps
+use `R0` = 200, `Y0` = 198, `PITCH` = 0, `DCOL` = 0x100, `B0` = 0 and
+`NS` = 128, with the antenna 32 to 34 columns ahead of the ring base, so about
+100 of a chirp's 8,192 samples fall outside the window's rows.
+
 ## Status
 
 The design is not signed off. `bpa_partition` is: SIGNOFF PASS in runs 4 to
