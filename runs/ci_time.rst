@@ -113,3 +113,23 @@ detailed route) and a Verilator build of the top's netlist ran on the machine.
 The whole run took 18 min 33 s on a loaded machine, within the 20 minutes
 aimed at. The top's mutants (OPEN, the ``tool:`` row) and the partition's
 flow now end within a minute of each other.
+
+Commit 7e17a96, with the register port's reset bench
+----------------------------------------------------
+
+CI now also runs ``make check-reg-port-reset selftest-reg-port-reset`` after
+the two ``signoff run`` steps. A clone of commit 7e17a96 beside an empty
+``HOME``, with ``../shared`` beside it, ran ``.ci/run`` from 21:19:39 to
+21:29:09, while the partition's flow ran its last stages (detailed route to
+GDS) at eight threads:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 339 s
+   PASS  mutants      2 of 2 items passed, 194 s
+   check_floorplan: pass
+   CHECK reg_port_reset PASS
+   CHECK selftest-reg-port-reset PASS
+   rc=0 seconds=572
+
+The whole run took 9 min 32 s.

@@ -171,6 +171,15 @@ standard cells and macros over the core.
      - not routed again
      - partition 0 (pass); top: one M3.d marker of the checked layout, two deck runs not ended
      - not read
+   * - :doc:`reg_port_reset`, run 11 of :doc:`signoff_make` (register port repair)
+     - both
+     - GDS and sign-off at both levels; own checks
+     - +0.193 and +0.115 (sign-off)
+     - 0.000
+     - +0.103 and +0.041 (sign-off, shift)
+     - 0
+     - 0 and 0, main rules of the kit's deck
+     - 55.80% and 75.78% with the partitions as macros
 
 Slack in the later rows is read with the built tree and extracted
 parasitics. The partition's figures are sign-off's (``signoff run``, every

@@ -917,3 +917,119 @@ run 9:
    PASS  drc          3 of 3 items passed, 3736 s
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF FAIL baeza_bpa (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+Run 11, the register port's repair (commit 7e17a96)
+---------------------------------------------------
+
+Commit 7023fe1 changes ``rtl/bpa_reg_port.sv``, which lies in the top alone
+(``reg_port_reset.rst``); 7e17a96 changes documents only. The machine was new
+and ``build/`` empty. The partition's stages were built first, from 21:00 at
+commit d8159f8, whose partition inputs are those of 7023fe1 (the same input
+hashes, so ``make`` reused them); ``make -j2 signoff RECORD=1`` then ran at
+eight flow threads from 21:34:48 to 22:53:04 (1 h 18 min), with a clean-clone
+CI run and two mutants runs beside the partition's flow before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - End
+   * - partition flow to GDS and views (21:00 to 21:34)
+     - done; ``6_final.def`` and ``6_final.v`` checksums (``5fb10451...``,
+       ``df855ec9...``) differ from run 9's, and every sign-off figure below
+       equals run 9's
+     - 21:34
+   * - ``signoff run`` of ``bpa_partition``
+     - SIGNOFF PASS, 29 checks; setup +0.193464 ns, hold +0.103153 ns,
+       84.121 mW, IR drop 0.02925%, as run 9
+     - 21:43
+   * - top flow to GDS and views
+     - done; synthesis 16,048 cells (16,211 in run 9), detailed route with 0
+       violations and 0 antenna errors of the router's checker
+     - 22:11
+   * - ``signoff run`` of ``baeza_bpa``
+     - SIGNOFF OPEN, 29 checks passed, mutants open (the ``tool:`` row)
+     - 22:43
+   * - strict antenna deck, beside the top's sign-off
+     - FAIL, 2 gate shapes of one gate, 200.7
+     - 22:38
+   * - other own checks
+     - check-scan, check-xprop, check-flat-timing, check-clock-tree,
+       check-final-floorplan, check-trunk, check-current-density,
+       check-flat-ir, check-drc-markers and check-reg-port-reset PASS
+     - 22:53
+
+.. code-block:: text
+
+   bpa_partition            exit 0  SIGNOFF PASS bpa_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   baeza_bpa                exit 0  SIGNOFF OPEN baeza_bpa (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   check-antenna-strict     exit 2  CHECK antenna_strict FAIL: 2 gate shapes break the antenna rules, worst cumulative metal ratio 200.7
+   check-scan               exit 0  CHECK scan PASS
+   check-xprop              exit 0  CHECK xprop PASS
+   check-flat-timing        exit 0  CHECK flat_timing PASS
+   check-clock-tree         exit 0  CHECK clock_tree PASS
+   check-final-floorplan    exit 0  CHECK final_floorplan PASS
+   check-trunk              exit 0  CHECK trunk PASS
+   check-current-density    exit 0  CHECK current_density PASS
+   check-flat-ir            exit 0  CHECK flat_ir PASS
+   check-drc-markers        exit 0  CHECK drc_markers PASS: 1 marker(s), each at or over its minimum area in build/flowtop/results/ihp-sg13g2/baeza_bpa/base/6_final.gds
+   check-reg-port-reset     exit 0  CHECK reg_port_reset PASS
+
+The top's figures against run 9. The netlist change moved the placement, and
+with it the worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9 (and 10)
+     - Run 11
+   * - setup slack, slow corner
+     - +0.426 ns
+     - +0.115 ns (``u_reg_port.access_addr[7]`` to ``read_hold[3]``)
+   * - hold slack, fast corner, ``func`` and ``shift``
+     - +0.070 and +0.063 ns
+     - +0.100 and +0.041 ns (``shift``: ``u_reg_port.ack_level`` to
+       ``u_ack_sync.stage1``, both clocks in phase)
+   * - flat setup and hold (``make check-flat-timing``)
+     - +0.194 and +0.070 ns
+     - +0.115 and +0.077 ns
+   * - clock insertion and skew, flat
+     - 3.265 and 0.596 ns
+     - 3.299 and 0.623 ns
+   * - clock slew at the top
+     - 60.3 ps
+     - 62.1 ps
+   * - IR drop, top and flat (VDD, VSS)
+     - 0.801%; 1.295%, 1.032%
+     - 0.788%; 1.267%, 1.004%
+   * - current density, flat worst and top Metal1
+     - 57.3% and 29.7%
+     - 57.2% and 28.9%
+   * - logic cells over all levels, top placed cells
+     - 120,626 and 25,897
+     - 120,449 and 25,523
+   * - top utilization, power
+     - 75.81%, 380.60 mW
+     - 75.78%, 379.91 mW
+   * - strict antenna deck
+     - 203.0 (``hold10203``'s input)
+     - 200.7 (input D of ``u_broadcast.slot_active[58]``, a 225 um net)
+
+The worst setup path now runs from the register port's held address through
+the register file's read multiplexer, where a ``sg13g2_nand4_1`` drives
+122 fF at 2.19 ns of slew:
+
+.. code-block:: text
+
+     1  122.3485    2.1890    2.0489    9.4654 v _26263_/Y (sg13g2_nand4_1)
+                    0.1054    0.0003   10.6315 v u_reg_port.read_hold[3]$_SDFFCE_PN0P_/D (sg13g2_sdfrbpq_1)
+                                        0.1149   slack (MET)
+
+Each figure meets its limit, and sign-off's electrical check passes at the
+top. The bench's times (``steady_start_ns`` 20,826 to 21,506) moved by
+680 ns, which is 17 ``reg_clk`` cycles, as each register access now takes
+one more ``reg_clk`` cycle to return to idle; the chirp cycles (704) did not
+change. ``RECORD=1`` renewed
+``runs/signoff.csv`` with these figures.
