@@ -74,6 +74,22 @@ beside run 9's top sign-off and strict antenna deck:
    stuck run: bist_done 1, bist_fail 1 after 10251 cycles, bist_fail rose after 1123 cycles
    BIST PASS
 
+Run 11's netlists (commit 7e17a96, the top with the repaired register port)
+passed ``make check-bist BIST_JOBS=4`` from 23:02 to 23:35, beside the
+partition's ``--release`` run:
+
+.. code-block:: text
+
+   bpa_partition  good run: build 201 s, simulation 23 s
+                  good run: bist_done 1, bist_fail 0 after 10247 cycles
+                  stuck run: bist_done 1, bist_fail 1 after 10247 cycles, bist_fail rose after 1122 cycles
+   baeza_bpa      good run: build 821 s, simulation 372 s
+                  good run: bist_done 1, bist_fail 0 after 10251 cycles
+                  good run: result held for 50 of 50 cycles
+                  stuck run: build 792 s, simulation 376 s
+                  stuck run: bist_done 1, bist_fail 1 after 10251 cycles, bist_fail rose after 1123 cycles
+   CHECK bist PASS
+
 ``make
 selftest-bist`` failed the check, as it must, on a missing netlist, on a
 netlist whose ``bist_done`` is left open, and on a stuck bit at word 600,
