@@ -42,7 +42,7 @@ The design is larger than the 81,000 cells first planned (17,000 a partition
 and 13,000 in the top). The counts below are logic cells and flip-flops
 without buffers and ties, except for the placed count, which holds every cell
 but fill, decap and tap cells. The final figures are those of sign-off in run
-9 of ``make signoff`` (commit 4030718).
+11 of ``make signoff`` (commit 7e17a96).
 
 .. list-table::
    :header-rows: 1
@@ -60,18 +60,18 @@ but fill, decap and tap cells. The final figures are those of sign-off in run
    * - ``baeza_bpa``, own cells
      - 13,000
      - 9,874
-     - 15,230
-     - 25,897
+     - 15,053
+     - 25,523
    * - Four partitions and the top
      - 81,000
      - 95,886
-     - 120,626
-     - 175,809
+     - 120,449
+     - 175,435
 
 The first synthesis was made on an earlier RTL, before the flow's scan
-flops. The planned size of the design is therefore about 121,000 logic cells,
-41,600 of them unique, and about 176,000 placed cells (run 9's top holds 1,623 long-net antenna
-diodes, which run 7's did not).
+flops. The size of the design is therefore about 120,000 logic cells, 41,400 of
+them unique, and about 175,000 placed cells. The top's placed cells include
+its long-net antenna diodes.
 
 The partition routes signals on Metal1 to Metal5. Its grid joins the Metal1
 rails to TopMetal1 straps over the whole height, which are the partition's

@@ -18,10 +18,10 @@ netlists, SPEF and SDC always come from a sign-off of the GDS beside them.
 level's sign-off verdict. The target fails, and writes nothing, when any
 input is missing.
 
-The views of release 1.0 (commit 9a816fd, tag ``v1.0``) come from run 10 of
-``make signoff``, whose final databases of both levels have the checksums of
-run 9's; the figures below that name run 9 hold for them
-(``runs/signoff_make.rst``).
+The views come from run 11 of ``make signoff`` (commit 7e17a96), which
+carries the register port's repair. Its partition has the figures of runs 9
+and 10, and its top was laid out again (``runs/signoff_make.rst``). The
+figures below name the run they come from.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +76,8 @@ Pins
 
 Every signal pin lies on the die's edge, as the SoC's neighbours need it.
 Positions are pin centres from the southwest corner of the 4,573.92 by 3,046.68 um
-die, read from the routed top of run 9 of ``make signoff`` (commit 4030718),
-the same as run 7's.
+die, read from the routed top of run 11 of ``make signoff`` (commit 7e17a96),
+the same as in runs 7 and 9.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ which the SoC's clock tree balances against the macro's clock pin latency.
      - test controller on the south edge
 
 The mean clock arrival at the port registers of the routed top, as sign-off
-measures it in ``func`` mode in run 9 of ``make signoff`` (commit 4030718),
+measures it in ``func`` mode in run 11 of ``make signoff`` (commit 7e17a96),
 is given below.
 Sign-off counts the budgets from the register whose arrival lies nearest that
 mean.
@@ -162,14 +162,14 @@ mean.
      - ``clk``
      - ``reg_clk``
    * - slow, 1.08 V, 125 C
-     - 2.867 ns
-     - 3.019 ns
+     - 2.883 ns
+     - 3.050 ns
    * - typical, 1.20 V, 25 C
-     - 1.836 ns
-     - 1.915 ns
+     - 1.844 ns
+     - 1.924 ns
    * - fast, 1.32 V, -40 C
-     - 1.272 ns
-     - 1.323 ns
+     - 1.274 ns
+     - 1.321 ns
 
 Antennas
 --------
@@ -262,7 +262,7 @@ beside the top's results. Each chain ends in an AND gate with ``scan_en``, so
      - ``clk`` and ``reg_clk``, two lockup latches
      - the top's own flops, ending on the core reset synchronizer's second stage
 
-The lengths are those of the final netlists of run 9 (the same as run 7's), as ``make check-scan``
+The lengths are those of the final netlists of run 11 (the same as in runs 7 and 9), as ``make check-scan``
 read them. A pattern therefore
 takes 2,981 shift cycles, the length of the longest chain.
 
