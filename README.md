@@ -141,7 +141,7 @@ commit message. Coverage of the RTL by the testbench is judged in CI by
 | `scripts/` | floorplan checks, the own sign-off checks (register port against a core reset, scan shift, memory BIST, four-state reset, flat timing, clock tree, final floorplan, trunk, current density, flat IR, strict antenna rules) with their self-tests, the hand-off collection, and the sine table generator |
 | `doc/` | specification, interface, implementation plan, integration notes, design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
-| `tests/cases/` | the project's own stimulus files with the model's expected output |
+| `tests/cases/` | the project's own stimulus files with the model's expected output, and the own checks' inputs (DRC markers, the register port of the reset bench's self-test) |
 
 ## Tools
 
