@@ -78,7 +78,10 @@ could acknowledge an access and still repeat it, and the next access was
 then lost. `make check-reg-port-reset` fails on the earlier port and passes on
 the repaired one (`runs/reg_port_reset.rst`). With the new placement the
 top's setup slack is +0.115 ns (+0.426 ns in run 9) and its `shift` hold
-slack +0.041 ns (+0.063 ns), both within their limits. `make handoff` wrote
+slack +0.041 ns (+0.063 ns), both within their limits. On run 11's build
+`signoff run --release` gives SIGNOFF PASS on the partition (30 checks) and
+SIGNOFF FAIL on `mutants` alone at the top (30 checks passed, DRC, LVS and
+`record` among them), as on release 1.0. `make handoff` wrote
 the 26 views from run 11's build, and the memory BIST of both final
 netlists passes (`make check-bist`, `runs/netlist_sims.rst`). CI on a clean clone of commit
 7e17a96 took 9 min 32 s (`runs/ci_time.rst`).
