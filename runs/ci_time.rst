@@ -118,8 +118,8 @@ Commit 7e17a96, with the register port's reset bench
 ----------------------------------------------------
 
 CI now also runs ``make check-reg-port-reset selftest-reg-port-reset`` after
-the two ``signoff run`` steps. A clone of commit 7e17a96 beside an empty
-``HOME``, with ``../shared`` beside it, ran ``.ci/run`` from 21:19:39 to
+the two ``signoff run`` steps. A clone of commit 7e17a96 with an empty
+``HOME`` ran ``.ci/run`` from 21:19:39 to
 21:29:09, while the partition's flow ran its last stages (detailed route to
 GDS) at eight threads:
 
