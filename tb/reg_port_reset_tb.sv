@@ -1,27 +1,7 @@
-// Register port against a core reset asserted at the acknowledging reg_clk
-// edge. rst_n is asserted at any moment against reg_clk, so the registers that
-// sample it through the port's reg_clk reset synchronizer may resolve its
-// fall differently at one edge. Two-state simulation cannot show that, so
-// this bench reaches inside the design: it lets rst_n fall 0.2 ns before the
-// acknowledging edge, which every register sees as asserted, and then forces
-// reg_ack, a register that samples the synchronizer's output, to the value it
-// takes when it resolves the fall as not yet seen.
-//
-// Each case makes one access (a write or a read of R0) and asserts rst_n
-// before the acknowledging edge, at it with reg_ack resolving late ("split"),
-// or after it. The checks follow the interface's reset table and four-phase
-// handshake:
-//   - every access is carried out on clk with its own fields, and
-//     acknowledged only after it has been carried out (no access is lost);
-//   - no access is carried out after its acknowledge (none is repeated), and
-//     one that meets a core reset is carried out at most once more, after the
-//     release;
-//   - reg_ack rises only while the master requests, and never at an edge
-//     after the one at which rst_n falls while rst_n stays asserted;
-//   - a read returns the register's value at the moment it was carried out,
-//     and R0 afterwards holds what the accesses left in it.
-// The bench runs from the project's root; its last line is BENCH PASS or
-// BENCH FAIL.
+// rst_n can fall inside the setup and hold window of the acknowledging
+// reg_clk edge, where the registers that sample the port's reg_clk copy of it
+// may resolve the fall apart. Two-state simulation cannot show that, so the
+// split case forces reg_ack to the late resolution just after that edge.
 module reg_port_reset_tb;
   import bpa_tb_model::*;
 
