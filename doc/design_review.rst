@@ -158,14 +158,16 @@ Second review
        written.
      - breaks function
      - Address, write enable and data are held in ``reg_clk`` registers without
-       reset, loaded only while the port is idle. The port's acknowledge
-       synchronizer resets to one, so after ``reg_rst_n`` the port captures no
-       request until the ``clk`` side has dropped any acknowledge from before
-       the reset.
-     - bench run ``test=reset_sweep`` (each reset swept over a transfer). The
-       sweep also showed ``reg_ack`` rising in the first cycles of a core
-       reset, which was fixed by taking ``rst_n`` into the port through its own
-       ``reg_clk`` synchronizer
+       reset, loaded only while the port is idle. The minimum ``reg_rst_n``
+       length, the longer of 4 ``reg_clk`` cycles and 4 ``clk`` cycles, lets
+       the ``clk`` side see the request fall and drop its acknowledge before
+       the port leaves reset.
+     - bench run ``test=reset_sweep`` (each reset swept over a transfer, at
+       the rated clocks, where the 4 ``reg_clk`` cycles are the longer; no run
+       here holds ``clk`` slower than ``reg_clk``). The sweep also showed
+       ``reg_ack`` rising in the first cycles of a core reset, which was
+       fixed by taking ``rst_n`` into the port through its own ``reg_clk``
+       synchronizer
    * - R5
      - North-south supply current passes through the partitions' TopMetal1
        straps, which neither the partition run nor the top run sees in full.

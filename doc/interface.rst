@@ -242,9 +242,10 @@ the held registers.
 An access raised at least four ``reg_clk`` cycles and four ``clk`` cycles
 after either reset is released takes four ``reg_clk`` cycles from request to
 acknowledge at the rated clocks. ``reg_ack`` then rises at the fourth
-``reg_clk`` edge after ``reg_req`` rises, and falls at the third ``reg_clk``
-edge after ``reg_req`` falls. At other clock ratios ``reg_ack`` rises at most
-four ``reg_clk`` cycles and four ``clk`` cycles after ``reg_req``.
+``reg_clk`` edge after ``reg_req`` rises, and falls at the eighth
+``reg_clk`` edge after ``reg_req`` rises, or at the first edge after
+``reg_req`` falls if that is later. At other clock ratios ``reg_ack`` rises at
+most four ``reg_clk`` cycles and four ``clk`` cycles after ``reg_req``.
 
 Registers
 ---------
@@ -425,7 +426,8 @@ synchronizers are bypassed.
        is still high after the release is carried out then, against the reset
        register values, even if it was carried out just before the reset.
    * - ``reg_rst_n``
-     - 4 ``reg_clk`` cycles (160 ns at 25 MHz)
+     - the longer of 4 ``reg_clk`` cycles and 4 ``clk`` cycles (160 ns at
+       the rated clocks)
      - the port's request, acknowledge and read data registers, and its
        interrupt synchronizer. ``reg_irq`` is low while ``reg_rst_n`` is
        asserted, and follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` again from the
@@ -438,9 +440,10 @@ synchronizers are bypassed.
 The minimum ``rst_n`` length covers the round trip of ``reg_ack`` through both
 synchronizers, so at the release the request is either still high (the
 access is carried out once more, after the reset) or has fallen (the access is
-not repeated). The port's acknowledge synchronizer resets to one, so after
-``reg_rst_n`` the port captures no request until the ``clk`` side has dropped
-any acknowledge from before the reset.
+not repeated). The minimum ``reg_rst_n`` length lets the ``clk`` side see
+the request fall and drop its acknowledge before the port leaves reset, so an
+access raised after the release is carried out and answered with its own
+data.
 
 After ``rst_n`` is released the block clears every bank, which takes 512
 ``clk`` cycles. ``STATUS.READY`` rises at the 520th rising ``clk`` edge after

@@ -33,9 +33,9 @@ module bpa_reg_port (
   logic ack_level;
   logic [31:0] read_hold;
 
-  // the acknowledge synchronizer resets to one, which keeps the held
-  // request fields closed while the port is in reset and until the core side
-  // has dropped an acknowledge from before the reset
+  // the acknowledge synchronizer resets to one, which keeps the held request
+  // fields closed while the port is in reset; the minimum reg_rst_n length
+  // lets the core side drop its acknowledge before the port leaves reset
   bpa_sync2 #(
     .RESET_VALUE(1'b1)
   ) u_ack_sync (

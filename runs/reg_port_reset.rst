@@ -29,7 +29,9 @@ high and ``reg_ack`` is low, with no term on the reset. An access that meets
 the assertion is either acknowledged and not repeated, or not acknowledged
 and carried out once more after the release. At the rated clocks ``reg_ack``
 still rises at the fourth ``reg_clk`` edge after ``reg_req`` rises; it now
-falls at the third edge after ``reg_req`` falls, one edge later than before.
+falls at the eighth edge after ``reg_req`` rises, or at the first edge after
+``reg_req`` falls if that is later. For a master that drops ``reg_req`` at the
+first edge at which it sees ``reg_ack``, that is one edge later than before.
 The crossing entry of the synchronizer in ``signoff/baeza_bpa.toml`` gives
 this as its reason.
 

@@ -124,9 +124,12 @@ not run, and the flow draws no metal fill.
 
 ## RTL freeze
 
-The RTL is frozen. Commit 7023fe1 is the last that changed `rtl/`: the
-register port's repair for a core reset asserted at the acknowledging edge
-(`runs/reg_port_reset.rst`, `make check-reg-port-reset`). A later RTL change
+The RTL is frozen. Commit 7023fe1 is the last that changed the RTL's logic:
+the register port's repair for a core reset asserted at the acknowledging
+edge (`runs/reg_port_reset.rst`, `make check-reg-port-reset`). Since then
+only a comment in `rtl/bpa_reg_port.sv` has changed. The flow's input hashes
+count the file's content, so `make` lays the top out again from synthesis
+after run 11's build. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit message. Coverage of the RTL by the testbench is judged in CI by
 `signoff run --only lock,design,bench,coverage,mutants` on both levels.
