@@ -133,3 +133,21 @@ GDS) at eight threads:
    rc=0 seconds=572
 
 The whole run took 9 min 32 s.
+
+Commit c18a44e, documents and one RTL comment
+---------------------------------------------
+
+A clone of commit c18a44e with an empty ``HOME`` ran ``.ci/run`` from
+01:41:48 to 01:56:13, while a top mutants run (``build/mut_top30``, then
+``build/mut_p15g``) and the top's extra-rules DRC run shared the machine:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 475 s
+   check_floorplan: pass
+   PASS  mutants      2 of 2 items passed, 296 s
+   CHECK reg_port_reset PASS
+   CHECK selftest-reg-port-reset PASS
+   check_floorplan: pass
+
+The run ended with exit status 0 after 14 min 25 s.

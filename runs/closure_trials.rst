@@ -147,11 +147,15 @@ Counts of the limits in ``mutants/proofs/*.cmd`` of each run:
 cause.
 
 A second run at patience 15 on signoff 1.6d gave the same counts and the same
-seven survivors in 446 s. A third (495 s), a fourth (413 s, ``build/mut_p15d``) and a fifth (372 s,
-``build/mut_p15e``, a later session), each on signoff 1.6d, gave the same
+seven survivors in 446 s. A third (495 s), a fourth (413 s,
+``build/mut_p15d``), a fifth (372 s, ``build/mut_p15e``, a later session), a
+sixth (323 s, ``build/mut_p15f``, commit 7023fe1) and a seventh (401 s,
+``build/mut_p15g``, commit c18a44e), each on signoff 1.6d, gave the same
 counts (51 at ``--cpu=20``, 15 at ``--cpu=30``) and the same seven survivors
 (5, 7, 10, 18, 23, 24 and 28 of all; 93, 94, 98, 101, 103 and 109 of
-control).
+control). At the configuration's patience of 3 on commit c18a44e
+(``build/mut_top30``, 465 s, OPEN on the ``tool:`` row) the counts and the
+survivors were the same.
 
 Assertions in the mutants' runs
 -------------------------------
