@@ -129,9 +129,10 @@ the register port's repair for a core reset asserted at the acknowledging
 edge (`runs/reg_port_reset.rst`, `make check-reg-port-reset`). Since then
 only a comment in `rtl/bpa_reg_port.sv` has changed. The flow's input hashes
 count the file's content, so `make` lays the top out again from synthesis
-after run 11's build. A later RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit message. Coverage of the RTL by the testbench is judged in CI by
+after run 11's build; that rebuild gave run 11's DEF and netlist, and a GDS
+that differs only in its time stamps (`runs/signoff_make.rst`). A later RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit message. Coverage of the RTL by the testbench is judged in CI by
 `signoff run --only lock,design,bench,coverage,mutants` on both levels.
 
 ## Layout
