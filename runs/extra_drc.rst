@@ -1,5 +1,5 @@
-The kit's extra DRC rules on release 1.0
-========================================
+The kit's extra DRC rules
+=========================
 
 ``make signoff`` judges DRC by the kit's main rules only (``extra_rules =
 false``), as ``signoff run --release`` does for a design of over 10,000
@@ -106,6 +106,64 @@ The script run on sign-off's ``checked.gds`` fails, as it should:
 on a line that it cannot read, and on a copy of the marker's surroundings
 without the via cells (as the checked layout holds them); it passed on run
 10's GDS. The check reads only the markers listed; it is no DRC of its own.
+
+Top of run 11
+-------------
+
+The same kind of run took the extra rules to the top of run 11
+(``runs/signoff_make.rst``, commit 7e17a96; SHA-256 of the merged
+``6_final.gds`` starts 6ecef35a), with the configuration copied outside the
+repository and changed to ``extra_rules = true`` and ``patience = 10``, and
+``--out build/drc_extra_top11``. It started at 01:40. For its first hours it
+shared the machine with two top mutants runs, a clean-clone CI run and the
+top's flow on commit c18a44e, whose layout is this one
+(``runs/signoff_make.rst``). Sign-off wrote its checked layout at 01:58 and
+started the deck runs on it, four at a time. They ended at: extra2 02:12,
+extra3 02:26, extra5 02:33, extra1 02:42, front 02:50, wells 02:54, back
+02:56. extra0 and extra4 were still running at 04:30, at 2 h 32 min each, with no other output.
+
+The seven that ended gave one marker, in extra5:
+
+.. code-block:: text
+
+   Rule M3.d: 1 error(s)   (extra5.log: "Number of DRC errors for maximum rule set: 1")
+   category 'M3.d', cell baeza_bpa
+   polygon: (3354.63,1149.045;3354.63,1149.245;3355.2,1149.245;3355.2,1149.045)
+
+The piece is 0.57 by 0.20 um, 0.114 um2, and lies 0.735 um inside the south
+edge of ``u_part3`` (placed at (2301.60, 41.58), orientation FS, 1,108.405 um
+high), at (1053.03, 0.735) in the partition's own coordinates. It has the
+cause of release 1.0's marker. Merged with every Metal3 shape that touches
+it, it is 0.1459 um2 in the top's merged GDS and in the partition's GDS, where
+one Via2 and one Via3 land on it, and 0.114 um2 in sign-off's
+``checked.gds``. Shapes touching a 10 by 8 um box around the marker
+(KLayout's Python module):
+
+.. code-block:: text
+
+   top's merged 6_final.gds   Metal2 61   Via2 14   Metal3 27   Via3 4
+   sign-off's checked.gds     Metal2 37   Via2  2   Metal3  7   Via3 0
+
+Release 1.0's marker place in ``u_part0`` is not flagged in this run; there
+the piece merges to 0.1459 um2 in this checked layout as well.
+
+``tests/cases/top_extra_drc_markers.txt`` now lists both markers. On the top's
+merged GDS of run 11:
+
+.. code-block:: text
+
+   PASS M3.d at (842.310, 1906.725; 842.880, 1906.925): merged piece (842.31,1906.72;843.025,1906.93) of 0.1459 um2, at least 0.144
+   PASS M3.d at (3354.630, 1149.045; 3355.200, 1149.245): merged piece (3354.63,1149.04;3355.345,1149.25) of 0.1459 um2, at least 0.144
+   CHECK drc_markers PASS: 2 marker(s), each at or over its minimum area in build/flowtop/results/ihp-sg13g2/baeza_bpa/base/6_final.gds
+
+and on this run's ``checked.gds``:
+
+.. code-block:: text
+
+   FAIL M3.d at (3354.630, 1149.045; 3355.200, 1149.245): merged piece (3354.63,1149.045;3355.2,1149.245) of 0.1140 um2, at least 0.144
+   CHECK drc_markers FAIL: 1 of 2 marker(s) under the minimum area in build/drc_extra_top11/drc/checked.gds
+
+``make selftest-drc-markers`` passed with both markers listed.
 
 Not run
 -------

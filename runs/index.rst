@@ -162,14 +162,14 @@ standard cells and macros over the core.
      - 0
      - 0 and 0, main rules of the kit's deck
      - 55.80% and 75.81% with the partitions as macros
-   * - :doc:`extra_drc`, the kit's extra DRC rules on run 10's GDS
+   * - :doc:`extra_drc`, the kit's extra DRC rules on run 10's GDS and run 11's top
      - both
      - ``signoff run --only drc`` with ``extra_rules = true``
      - not timed
      - not timed
      - not timed
      - not routed again
-     - partition 0 (pass); top: one M3.d marker of the checked layout, two deck runs not ended
+     - partition 0 (pass); top: one M3.d marker of the checked layout in each run, two deck runs not ended
      - not read
    * - :doc:`reg_port_reset`, run 11 of :doc:`signoff_make` (register port repair)
      - both
