@@ -106,7 +106,7 @@ here.
 |---|---|---|
 | Top mutants | 23 of 30 and 14 of 20 (26 and 14 needed) | a fault of the command's proof limit (`tool:` row); better tests for the survivors where the specification allows them. No own check stands in: the row gives for each survivor why no port shows it, by reasoning and, for 7 and 18, a search with the cycle model, which is not a proof |
 | Strict antenna deck at the top | 200.7 at input D of `u_broadcast.slot_active[58]`, a 225 um net without a diode (run 9: 203.0 at another gate, gone in run 11) | diodes on top nets from a shorter span than 600 um; a rebuild of the top from global route |
-| Kit's extra DRC rules on the top | release 1.0: seven of nine deck runs ended, one marker; extra0 and extra4 not ended after 4 h 51 min. Run 11: the same seven ended, one marker; extra0 and extra4 still running at 2 h 32 min (`runs/extra_drc.rst`) | a longer run of `--only drc` with them on, alone on the machine |
+| Kit's extra DRC rules on the top | release 1.0: seven of nine deck runs ended, one marker; extra0 and extra4 not ended after 4 h 51 min. Run 11: the same seven ended, one marker; extra0 and extra4 not ended after 4 h 58 min (`runs/extra_drc.rst`) | a longer run of `--only drc` with them on, alone on the machine |
 | Extra rule M3.d at the top | 0.114 um2 on sign-off's checked layouts of release 1.0 and run 11 (one marker each, in `u_part0` and `u_part3`), 0.1459 um2 (at least 0.144) in the merged GDS; the checked layout leaves out the partition's via cells (`tool:` row) | none in the design; `make check-drc-markers` stands in and passes on run 11's GDS |
 | Flat current density | 57.2% of the limit on a Metal1 rail of `u_part3` (run 11) | met, with 2.8 points to spare |
 
@@ -119,7 +119,7 @@ leaving out the partition's via cells (the `tool:` row; `make
 check-drc-markers` measures the piece at 0.1459 um2 in the merged GDS, over
 the rule's 0.144); the other two had not ended after 4 h 51 min. On run
 11's top, the same seven deck runs ended with one M3.d marker of the same
-cause, in `u_part3`, and extra0 and extra4 were still running at 04:30, after 2 h 32 min (`runs/extra_drc.rst`). The kit's
+cause, in `u_part3`, and extra0 and extra4 had not ended after 4 h 58 min (`runs/extra_drc.rst`). The kit's
 density rules are not run, and the flow draws no metal fill.
 
 ## RTL freeze
