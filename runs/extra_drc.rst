@@ -120,7 +120,7 @@ top's flow on commit c18a44e, whose layout is this one
 (``runs/signoff_make.rst``). Sign-off wrote its checked layout at 01:58 and
 started the deck runs on it, four at a time. They ended at: extra2 02:12,
 extra3 02:26, extra5 02:33, extra1 02:42, front 02:50, wells 02:54, back
-02:56. extra0 and extra4 were still running at 06:56, when this record was written, at 4 h 58 min each (4 h 57 min of CPU, 2.2 and 4.7 GB resident, both unchanged since 04:30), with nothing in their logs. Both were left running until the session stopped them, so again they have no result.
+02:56. extra0 and extra4 were still running at 06:56, when this record was written, at 4 h 58 min each (4 h 57 min of CPU, 2.2 and 4.7 GB resident, both unchanged since 05:00), with nothing in their logs. Both were left running until the session stopped them, so again they have no result.
 
 The seven that ended gave one marker, in extra5:
 
