@@ -151,3 +151,8 @@ A clone of commit c18a44e with an empty ``HOME`` ran ``.ci/run`` from
    check_floorplan: pass
 
 The run ended with exit status 0 after 14 min 25 s.
+
+A clone of commit 84355ff (records only since c18a44e) ran ``.ci/run`` with
+an empty ``HOME`` from 06:56:10 to 07:08:01, beside two deck runs of the
+extra DRC rules, and ended with exit status 0 after 11 min 51 s (top mutants
+373 s, partition mutants 237 s, both register port checks passing).
