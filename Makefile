@@ -111,7 +111,7 @@ ci-verify:
 	python3 model/cycle_estimate.py --lanes $(LANES) --sqrt-depth 13
 	signoff run signoff/baeza_bpa.toml --only lock,design,bench,coverage,mutants --out $(CI)/baeza_bpa
 	signoff run signoff/bpa_partition.toml --only lock,design,bench,coverage,mutants --out $(CI)/bpa_partition
-	$(MAKE) --no-print-directory check-reg-port-reset selftest-reg-port-reset
+	$(MAKE) --no-print-directory check-reg-port-reset selftest-reg-port-reset selftest-own-decks
 
 # The partition is placed, and its placement-stage views (ideal clock, wires
 # estimated) stand in for the routed partition at the top. The top is taken

@@ -30,3 +30,12 @@ selftest-drc-markers:
 	  echo "FAIL self-test drc-markers: the check passed without the via cells"; exit 1; fi
 	@grep -q "under the minimum area" $(DRC_MARKERS_OUT)/selftest/no_vias.log || { echo "FAIL self-test drc-markers: wrong message"; exit 1; }
 	@echo "PASS self-test drc-markers"
+
+# The own decks that sign-off runs (signoff/decks/) on drawn cases: each must
+# mark the case that breaks its rule and pass the cases that keep it.
+OWN_DECKS_OUT ?= build/physchecks/own_decks
+
+.PHONY: selftest-own-decks
+
+selftest-own-decks:
+	$(PYTHON_EXE) scripts/selftest_own_decks.py --out $(OWN_DECKS_OUT)

@@ -14,8 +14,11 @@ gds = "$top/6_final.gds"
 # The kit's main DRC rules only, as a release over 10,000 cells runs them.
 # The extra rules take hours on this die (over 90 minutes of one deck run on
 # the partition alone); they are run on their own, as runs/ records.
+# The kit's recommended rule TM2.bR (TopMetal2 space beside a line wider than
+# 5.0 um) is not among the main rules, and runs as an own deck.
 [decks]
 extra_rules = false
+own = ["signoff/decks/tm2_wide_space.drc"]
 
 [[mode]]
 name = "func"

@@ -70,8 +70,10 @@ export TOP_TM1_OFFSET = 20.0
 export TOP_TM2_WIDTH = 10.0
 export TOP_TM2_PITCH = 80.0
 export TOP_TM2_OFFSET = 60.0
+# The margins' straps are wider than 5.0 um and run the die's width, so the
+# kit's TM2.bR asks at least 5.0 um between them; 6.0 um leaves 1.0 um over that.
 export TOP_MARGIN_TM2_WIDTH = 8.0
-export TOP_MARGIN_TM2_SPACING = 4.0
+export TOP_MARGIN_TM2_SPACING = 6.0
 export TOP_TAP_SIZE = 30.0
 export TOP_TAP_STEP = 100.0
 export TOP_TAP_DEPTH = 100.0
