@@ -252,19 +252,16 @@ change its figure, so neither level's own run sees the current in them in
 full. The flat IR check above does.
 
 The south margin, below the south partition row, lies outside the TopMetal2
-straps' pitch, and so did the VSS rail of the north margin. Each margin now
-carries its own TopMetal2 straps, 8 um wide and 4 um apart: a VSS and a VDD
-strap along the south margin, and a VSS strap along the north margin beside
-the grid's last VDD strap. The taps' stubs on each edge join their own rail's
-margin strap and cut the other's. They were drawn for a Metal1 rail in the
-south-west corner that the flat IR check read at 96.5% of the DC limit, on the
-reading that the margin's cells drew their current through it. The check then
-read the same rail at 95.2% (``runs/signoff_make.rst``, run 3), so that reading
-was wrong: the rail is the only link below the partition row of the west
-margin's VDD TopMetal1 strap, which pdngen starts at y 37.17, and it feeds that
-poorly fed strap from the margin's grid. A trial that drew the strap down onto
-the margin's VDD TopMetal2 strap passed the flat check (``runs/signoff_make.rst``,
-run 3); the flow does not draw it yet, and the miss stays in ``tb/pending``.
+straps' pitch. It carries a VSS and a VDD TopMetal2 strap of its own, 8 um
+wide and 6 um apart, over the 5 um that the kit's rule TM2.bR asks beside a
+line wider than 5 um (``runs/tm2_wide_space.rst``). The north margin holds
+the grid's last VSS strap, 10 um wide, and a VDD strap 5 um wide, 6.72 um
+above it. The taps' stubs on each edge join their own rail's margin strap and
+cut the other's. A TopMetal1 strap end that stops short of its rail's
+TopMetal2 is drawn on to the nearest TopMetal2 strap of that rail
+(``flow/baeza_bpa/strap_ends.tcl``). So the west margin's VDD TopMetal1
+strap reaches the south margin's VDD strap at y 29.68, and no Metal1 rail
+below the partition row feeds it.
 
 Antennas
 --------

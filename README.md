@@ -110,8 +110,12 @@ here.
 | Extra rule M3.d at the top | 0.114 um2 on sign-off's checked layouts of release 1.0 and run 11 (one marker each, in `u_part0` and `u_part3`), 0.1459 um2 (at least 0.144) in the merged GDS; the checked layout leaves out the partition's via cells (`tool:` row) | none in the design; `make check-drc-markers` stands in and passes on run 11's GDS |
 | Flat current density | 57.2% of the limit on a Metal1 rail of `u_part3` (run 11) | met, with 2.8 points to spare |
 
-Sign-off judges DRC by the kit's main rules only (`extra_rules = false` in
-both configurations), as a release of over 10,000 cells does. On the GDS of
+Sign-off judges DRC by the kit's main rules (`extra_rules = false` in
+both configurations), as a release of over 10,000 cells does, and by one of
+the kit's recommended rules, TM2.bR (TopMetal2 space beside a line wider than
+5 um), which the main rules leave out and which sign-off runs as an own deck
+(`signoff/decks/tm2_wide_space.drc`, item `own/tm2_wide_space/TM2.bR`;
+`runs/tm2_wide_space.rst`). The kit's other recommended rules are not run. On the GDS of
 release 1.0, a run of `--only drc` with the extra rules turned on passed on
 the partition (no marker, 10,772 s). On the top, seven of the nine deck runs
 ended, with one marker, M3.d, that comes from sign-off's checked layout
@@ -164,8 +168,8 @@ The test command, which `.ci/run` calls, is
     make -j2 ci
 
 It runs the model's self-test and cycle estimate, `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, and the register port's
-reset bench with its self-test, and beside them the
+lock,design,bench,coverage,mutants` on both levels, the register port's
+reset bench with its self-test and the own DRC deck's self-test, and beside them the
 partition through placement with its floorplan check, the partition's
 placement-stage timing views, `signoff run --early` on the placed partition,
 the top through its floorplan with its floorplan check (the top's own scan
@@ -188,4 +192,4 @@ content of its inputs changes.
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/`, listed in its `MANIFEST.txt`, after the stages and sign-off runs that they need (see `doc/integration.rst`) |
 | `make check-reg-port-reset` | the top's RTL with a core reset asserted before, at and after the acknowledging edge of a write and a read, with `reg_ack` forced to resolve it late at the edge (`tb/reg_port_reset_tb.sv`) |
 | `make check-bist` | memory BIST on the final netlists of both levels, and a run with a stuck SRAM bit that must raise `bist_fail` |
-| `make selftest-scan selftest-xprop selftest-bist phys-selftests selftest-antenna-strict selftest-drc-markers selftest-reg-port-reset selftest-handoff` | each own check run on a damaged input, passing only when the check fails |
+| `make selftest-scan selftest-xprop selftest-bist phys-selftests selftest-antenna-strict selftest-drc-markers selftest-own-decks selftest-reg-port-reset selftest-handoff` | each own check run on a damaged input, passing only when the check fails; `selftest-own-decks` runs sign-off's own DRC deck on drawn cases, which it must mark or pass |
