@@ -175,8 +175,8 @@ Second review
      - A flat static IR and current-density run on the merged grids, with all
        instance currents and the supply only at the five taps per rail, held
        to 1.6% and 60% of the DC limit.
-     - ``make check-flat-ir`` (run 11 of ``runs/signoff_make.rst``: 1.267% VDD
-       and 1.004% VSS; worst current 57.2% of the DC limit, on a Metal1 rail
+     - ``make check-flat-ir`` (run 12 of ``runs/signoff_make.rst``: 1.267% VDD
+       and 1.022% VSS; worst current 57.2% of the DC limit, on a Metal1 rail
        of ``u_part3`` under the south VSS tap. Run 3 had read one top-level
        Metal1 rail at 95.2%, which the power grid's joins of every TopMetal1
        segment to TopMetal2 removed in run 4)

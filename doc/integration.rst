@@ -18,9 +18,10 @@ netlists, SPEF and SDC always come from a sign-off of the GDS beside them.
 level's sign-off verdict. The target fails, and writes nothing, when any
 input is missing.
 
-The views come from run 11 of ``make signoff`` (commit 7e17a96), which
-carries the register port's repair. Its partition has the figures of runs 9
-and 10, and its top was laid out again (``runs/signoff_make.rst``). The
+The views come from run 12 of ``make signoff`` (commit 1699c5e). Its
+partition is run 11's, with the figures of runs 9 to 11, and its top was laid
+out again with the south margin's TopMetal2 straps 6 um apart
+(``runs/signoff_make.rst``, ``runs/tm2_wide_space.rst``). The
 figures below name the run they come from.
 
 .. list-table::
@@ -76,8 +77,8 @@ Pins
 
 Every signal pin lies on the die's edge, as the SoC's neighbours need it.
 Positions are pin centres from the southwest corner of the 4,573.92 by 3,046.68 um
-die, read from the routed top of run 11 of ``make signoff`` (commit 7e17a96),
-the same as in runs 7 and 9.
+die, read from the routed top of run 12 of ``make signoff`` (commit 1699c5e),
+the same as in runs 7, 9 and 11.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +151,7 @@ which the SoC's clock tree balances against the macro's clock pin latency.
      - test controller on the south edge
 
 The mean clock arrival at the port registers of the routed top, as sign-off
-measures it in ``func`` mode in run 11 of ``make signoff`` (commit 7e17a96),
+measures it in ``func`` mode in run 12 of ``make signoff`` (commit 1699c5e),
 is given below.
 Sign-off counts the budgets from the register whose arrival lies nearest that
 mean.
@@ -163,7 +164,7 @@ mean.
      - ``reg_clk``
    * - slow, 1.08 V, 125 C
      - 2.883 ns
-     - 3.050 ns
+     - 3.051 ns
    * - typical, 1.20 V, 25 C
      - 1.844 ns
      - 1.924 ns
@@ -262,7 +263,7 @@ beside the top's results. Each chain ends in an AND gate with ``scan_en``, so
      - ``clk`` and ``reg_clk``, two lockup latches
      - the top's own flops, ending on the core reset synchronizer's second stage
 
-The lengths are those of the final netlists of run 11 (the same as in runs 7 and 9), as ``make check-scan``
+The lengths are those of the final netlists of run 12 (the same as in runs 7, 9 and 11), as ``make check-scan``
 read them. A pattern therefore
 takes 2,981 shift cycles, the length of the longest chain.
 

@@ -156,3 +156,18 @@ A clone of commit 84355ff (records only since c18a44e) ran ``.ci/run`` with
 an empty ``HOME`` from 06:56:10 to 07:08:01, beside two deck runs of the
 extra DRC rules, and ended with exit status 0 after 11 min 51 s (top mutants
 373 s, partition mutants 237 s, both register port checks passing).
+
+Commit 1699c5e, the margin's straps and the own DRC deck
+--------------------------------------------------------
+
+A clone of commit 1699c5e with an empty ``HOME`` ran ``.ci/run`` from
+13:43:48 to 13:53:45, beside the top's placement and clock tree of run 12 of
+``make signoff``. The run now also checks that ``klayout`` is on the path,
+and ``make ci`` runs the own DRC deck's self-test:
+
+.. code-block:: text
+
+   PASS tm2_wide_close_in_ind: TM2.bR markers 0, expected 0
+   PASS self-test own-decks: 6 cases
+
+The run ended with exit status 0 after 9 min 57 s.

@@ -180,6 +180,24 @@ standard cells and macros over the core.
      - 0
      - 0 and 0, main rules of the kit's deck
      - 55.80% and 75.78% with the partitions as macros
+   * - :doc:`tm2_wide_space`, two floorplans of the top
+     - ``baeza_bpa``
+     - floorplan, TopMetal2 only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - TM2.bR: 5 markers with the margin's straps 4 um apart, 0 with 6 um
+     - not read
+   * - :doc:`signoff_make`, run 12 (margin's straps 6 um apart)
+     - both
+     - GDS and sign-off at both levels; own checks
+     - +0.193 and +0.115 (sign-off)
+     - 0.000
+     - +0.103 and +0.041 (sign-off, shift)
+     - 0
+     - 0 and 0, main rules of the kit's deck and TM2.bR
+     - 55.80% and 75.78% with the partitions as macros
 
 Slack in the later rows is read with the built tree and extracted
 parasitics. The partition's figures are sign-off's (``signoff run``, every

@@ -10,11 +10,11 @@ baeza_bpa,core_area_um2,1.39007e+07
 baeza_bpa,die_area_um2,1.39353e+07
 baeza_bpa,excepted_endpoints,368
 baeza_bpa,exceptions,21
-baeza_bpa,hold_slack_ns,0.041003
+baeza_bpa,hold_slack_ns,0.040967
 baeza_bpa,max_delays_ns,8
 baeza_bpa,period_ns,8.474
 baeza_bpa,power_mw,379.907
-baeza_bpa,setup_slack_ns,0.114885
+baeza_bpa,setup_slack_ns,0.114884
 baeza_bpa,sustained_update_pct,96.9697
 baeza_bpa,synth_cells,16048
 baeza_bpa,timed_endpoints,21789

@@ -106,3 +106,34 @@ and the deck run on it:
 The five pairs centre on x 752.32, 1574.64, 2336.96, 3099.28 and 3871.60 um
 at y 22.68 um. The layout of commit 686ad9b, run 11's, had five markers of
 TM2.bR, the first three at these places.
+
+Sign-off
+--------
+
+Run 12 of ``make signoff`` (``signoff_make.rst``, commit 1699c5e) ran the
+deck within sign-off's ``drc`` check on each level's final GDS (``drc/own0``
+in each run's folder), with no marker at either level:
+
+.. code-block:: text
+
+   bpa_partition  drc  PASS  4 of 4 items passed, 544 s
+                  own/tm2_wide_space  pass  1 rules ran
+   baeza_bpa      drc  PASS  4 of 4 items passed, 2100 s
+                  own/tm2_wide_space  pass  1 rules ran
+
+The partition draws no TopMetal2. The top's final database holds the same
+TopMetal2 special wires as the floorplan with 6.0 um above, box for box, and
+the flow routes no signal on TopMetal2.
+
+To see sign-off report the rule, two TopMetal2 lines 8 um wide and 4 um
+apart, 100 um long, were added to the top cell of a copy of run 12's
+partition GDS, which draws no TopMetal2 of its own, and a copy of the
+partition's configuration that names that GDS ran ``signoff run --only drc``
+(``build/scratch_tm2``, not committed):
+
+.. code-block:: text
+
+   FAIL  drc          4 of 5 items passed, 399 s
+           fail own/tm2_wide_space/TM2.bR: 1 of 'TopMetal2 space beside a line wider than 5.0 um, over a run of more than 50.0 um: at least 5.0 um' at (150.00, 110.00) in bpa_partition
+
+The kit's other recommended rules were not run on either level.
