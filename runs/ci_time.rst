@@ -171,3 +171,7 @@ and ``make ci`` runs the own DRC deck's self-test:
    PASS self-test own-decks: 6 cases
 
 The run ended with exit status 0 after 9 min 57 s.
+
+A clone of commit 9f0ae24 (records only since 1699c5e) ran ``.ci/run`` with
+an empty ``HOME`` from 15:33:46 to 15:43:46, alone on the machine, and ended
+with exit status 0 after 10 min 0 s, the own DRC deck's self-test passing.
